@@ -525,7 +525,7 @@ Every core_clk port is registered at the pin inside the slice.
      - meaning
    * - req_valid, req_op[3:0], req_tag[5:0], req_key[6:0], req_line[25:0], req_index[3:0]
      - in
-     - 47
+     - 48
      - op in the request register: ``req_line`` is ``{f[31:14], f[13:6]}``;
        ops 0 to 7 as at the port, 8 line set, 9 scrub (set in ``req_line[7:0]``,
        way in ``req_key[1:0]``), 10 copy (set in ``req_line[7:0]``)
@@ -536,9 +536,9 @@ Every core_clk port is registered at the pin inside the slice.
    * - rsp_valid, rsp_seq, rsp_data[15:0]
      - out
      - 18
-     - response; with ``rsp_seq`` 1 it completes a sequencer op, kind in
-       ``rsp_data[11:10]`` (0 line set, 1 scrub, 2 copy) and status in
-       ``rsp_data[2:0]``
+     - response; with ``rsp_seq`` 1 it completes a sequencer op as
+       ``{4'b0, kind[1:0], 7'b0, status[2:0]}``, kind 0 line set, 1 scrub, 2
+       copy (scrub and copy always report status 0)
    * - core_clk, core_rst
      - in
      - 2

@@ -2,7 +2,7 @@
 package ska_pkg;
 
   // SIZING
-  localparam int IFT_ENTRIES  = 32;  // allowed 16 to 48
+  localparam int IFT_ENTRIES  = 16;  // allowed 16 to 48
   localparam int WB_BUFFERS   = 4;
   localparam int FILL_BUFFERS = 4;
   localparam int LINESET_OPS  = 4;   // line sets of one range set in one slice

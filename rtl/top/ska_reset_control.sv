@@ -1,0 +1,51 @@
+// Reset synchronisers and the registered resets sent to the slices.
+module ska_reset_control (
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic ring_clk,
+  input  logic ring_rst_n,
+  output logic core_rst,
+  output logic config_rst,      // both resets asserted
+  output logic ring_reset_core, // ring reset seen in core_clk
+  output logic ring_rst
+);
+
+  logic core_rst_n_sync;
+  logic ring_rst_n_sync;
+  logic ring_rst_n_core;
+
+  // CORE CLOCK DOMAIN
+  ska_sync u_core_sync (
+    .clk(core_clk),
+    .rst(1'b0),
+    .d  (core_rst_n),
+    .q  (core_rst_n_sync)
+  );
+
+  ska_sync u_ring_core_sync (
+    .clk(core_clk),
+    .rst(1'b0),
+    .d  (ring_rst_n),
+    .q  (ring_rst_n_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    core_rst   <= ~core_rst_n_sync;
+    config_rst <= ~core_rst_n_sync & ~ring_rst_n_core;
+  end
+
+  assign ring_reset_core = ~ring_rst_n_core;
+
+  // RING CLOCK DOMAIN
+  ska_sync u_ring_sync (
+    .clk(ring_clk),
+    .rst(1'b0),
+    .d  (ring_rst_n),
+    .q  (ring_rst_n_sync)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst <= ~ring_rst_n_sync;
+  end
+
+endmodule
