@@ -223,7 +223,7 @@ Requests and responses
      - the frame's key, unchanged; the access changed nothing
    * - 2
      - uncorrectable
-     - 0; the op changed no key
+     - 0; the op changed no key (a range set may have written its other lines)
    * - 3
      - reserved op
      - 0
@@ -586,5 +586,6 @@ Every core_clk port is registered at the pin inside the slice.
 
 The top hands a slice at most one op every two cycles, in the cycle before the
 slice's slot, and only while ``req_ready`` is 1. Requests need a request
-credit (``REQ_CREDITS``, 24 with 32 in-flight entries), returned by their
-response. Line sets use a separate reserve of four.
+credit, returned by their response. There are ``REQ_CREDITS`` =
+``IFT_ENTRIES`` - 8 of them per slice, 8 with the 16 in-flight entries built.
+Line sets use a separate reserve of four.

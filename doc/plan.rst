@@ -66,7 +66,7 @@ Slice ``ska_slice``
 - Request register and op arbiter. The arbiter runs in the slice's slot
   cycles only, every other cycle, and picks in this order: a fill write whose
   data has arrived, the head of a replaying entry, the request register.
-- In-flight frame table (IFT), ``IFT_ENTRIES`` = 32 entries.
+- In-flight frame table (IFT), ``IFT_ENTRIES`` = 16 entries (see Sizes).
 - Tag check, key select and read-modify-write datapath with SEC-DED,
   forwarding from a write history.
 - Fill buffers (``FILL_BUFFERS`` = 4), write-back buffers (``WB_BUFFERS`` = 4)
@@ -190,7 +190,8 @@ IFT
 
 An entry tracks one line, and a line has at most one entry. The requests
 parked on an entry form a list in acceptance order, held in ``PARK_SLOTS``
-(28) slots with a next pointer; the entry holds the head and the tail.
+(``IFT_ENTRIES`` - 4) slots with a next pointer; the entry holds the head and
+the tail.
 
 .. list-table:: Entry states
    :header-rows: 1
@@ -233,11 +234,19 @@ the op's line with every entry.
   cycle 8. An entry leaving WB_CMD with an empty list is freed, else it goes
   to REPLAY, where its head misses and fills the line again.
 - A fill entry keeps its way reserved through REPLAY.
+- A write-back entry with an empty list can be freed by its acknowledge
+  between an op's lookup and its decision. An append to it then revives the
+  entry in REPLAY with the op as head, which misses and fills the line again.
+  The message model found the lost op that this prevents.
+- An entry that goes to WAIT in the cycle of a free, or the cycle after one,
+  goes straight to REPLAY, since its lookup two cycles earlier could not see
+  the free. The message model found the deadlock that this prevents.
 
-Sizing: entries with a parked request are at most the parked slots (28), and
+Sizing: entries with a parked request are at most the parked slots, and
 write-back entries with no parked request at most the four write-back
-buffers, so 32 entries never run out. Request credits are ``IFT_ENTRIES`` less
-the four write-back buffers and the four line sets, 24 at 32 entries.
+buffers, so the table never runs out. Request credits are ``IFT_ENTRIES``
+less the four write-back buffers and the four line sets, 8 at the 16 entries
+built.
 
 Spare copy and remap
 ~~~~~~~~~~~~~~~~~~~~
@@ -246,9 +255,13 @@ Each op latches ``spare_mode`` and ``spare_macro`` in its cycle 3 and keeps them
 for its read, its map mux and its writes. In mirror mode every write to the
 macro goes to the local macro and the spare. In mapped mode the macro is read
 from and written to the spare only. A copy op writes the newest word of the
-macro, re-encoded, to the spare. Since every op carries its own map, the
-switch from mirror to mapped needs no drain: older ops still mirror their
-writes.
+macro, re-encoded, to the spare, and enters the write history like any
+write (an uncorrectable copied word is left out of it). Since every op
+carries its own map, the switch from mirror to mapped needs no drain: older
+ops still mirror their writes, and an op mapped right after the last copy
+takes the copied word from the history even before its spare write lands.
+The pipeline model found that without the history entry such an op would read
+the spare one cycle early if the map switched at the copy's decision.
 
 Clocks, resets and modes
 ------------------------

@@ -144,9 +144,11 @@ module ska_ring_node (
       response_data <= read_data;
   end
 
+  // The acknowledge synchroniser keeps running through a ring reset, so that an
+  // access still open in the core domain holds off the next command.
   ska_sync u_ack_sync (
     .clk(ring_clk),
-    .rst(ring_rst),
+    .rst(1'b0),
     .d  (ack),
     .q  (ack_ring)
   );

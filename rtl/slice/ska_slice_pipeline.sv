@@ -109,6 +109,7 @@ module ska_slice_pipeline
   logic              s8_tag_write;
   logic              s8_data_write;
   logic              s8_spare_only;
+  logic              s8_unforwarded;
   logic [7:0]        s8_set;
   logic [1:0]        s8_way;
   field_t [3:0]      s8_fields;
@@ -142,7 +143,7 @@ module ska_slice_pipeline
   // TAG FORWARDING
   // The op of the previous slot is in its cycle 9 and has not been pushed
   // into the history yet, so its fields come from stage 8.
-  assign prior_tag_match = s8_valid && s8_tag_write && !s8_spare_only && s8_set == set;
+  assign prior_tag_match = s8_valid && s8_tag_write && s8_set == set;
 
   for (genvar i = 0; i < 3; i++) begin : g_history_tag
     assign history_tag_match[i] = history[i].tag_written && history[i].set == set;
@@ -220,7 +221,7 @@ module ska_slice_pipeline
   // DATA FORWARDING SELECT
   // The history moves on at the end of every slot cycle, so in cycle 8 its
   // entry i holds the op of the slot i+1 before this one.
-  assign prior_data_match = s8_valid && s8_data_write && !s8_spare_only &&
+  assign prior_data_match = s8_valid && s8_data_write && !s8_unforwarded &&
                             s8_set == set && s8_way == data_way;
 
   for (genvar i = 0; i < 2; i++) begin : g_history_data
@@ -596,6 +597,7 @@ module ska_slice_pipeline
     s8_tag_write   <= s7_valid && tag_write;
     s8_data_write  <= s7_valid && data_write;
     s8_spare_only  <= spare_only;
+    s8_unforwarded <= spare_only && data_write && word_uncorrectable;
     s8_set         <= s7_op.line[7:0];
     s8_way         <= s7_data_way;
     s8_fields      <= next_fields;
@@ -665,9 +667,12 @@ module ska_slice_pipeline
   end
 
   // HISTORY ENTRY
+  // A copy enters the history too, so that an op mapped to the spare right after
+  // the copy still sees the word before the copy's spare write lands. An
+  // uncorrectable copied word is left out, since forwarded words are taken as clean.
   assign history_entry = '{
-    tag_written:  s8_valid && s8_tag_write && !s8_spare_only,
-    data_written: s8_valid && s8_data_write && !s8_spare_only,
+    tag_written:  s8_valid && s8_tag_write,
+    data_written: s8_valid && s8_data_write && !s8_unforwarded,
     set:          s8_set,
     fields:       s8_fields,
     way:          s8_way,

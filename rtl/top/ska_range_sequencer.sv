@@ -114,6 +114,6 @@ module ska_range_sequencer
 
   assign lineset_key    = key;
   assign range_write    = (state == ANSWER);
-  assign range_response = {tag, key, uncorrectable ? ST_UNCORR : ST_OK};
+  assign range_response = uncorrectable ? {tag, 7'd0, ST_UNCORR} : {tag, key, ST_OK};
 
 endmodule

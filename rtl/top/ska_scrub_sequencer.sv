@@ -18,9 +18,9 @@ module ska_scrub_sequencer
   logic        expire;
   logic        pending;
   logic [11:0] walk;         // {set, way, slice}
-  logic [9:0]  done_count;
+  logic [11:0] done_count;
   logic [2:0]  done_add;
-  logic [10:0] done_sum;
+  logic [12:0] done_sum;
 
   // INTERVAL TIMER
   assign expire = scrub_enable & (timer == scrub_interval);
@@ -56,22 +56,22 @@ module ska_scrub_sequencer
   assign scrub_set = walk[11:4];
 
   // PASSES
-  // Every wrap of the completion count is one pass of 1024 ops.
+  // Every wrap of the completion count is one pass of 4096 ops.
   always_comb begin
     done_add = 3'd0;
     for (int i = 0; i < 4; i++)
       done_add = done_add + {2'd0, scrub_done[i]};
   end
 
-  assign done_sum = {1'b0, done_count} + {8'd0, done_add};
+  assign done_sum = {1'b0, done_count} + {10'd0, done_add};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_count   <= 10'd0;
+      done_count   <= 12'd0;
       scrub_passes <= 8'd0;
     end else begin
-      done_count <= done_sum[9:0];
-      if (done_sum[10])
+      done_count <= done_sum[11:0];
+      if (done_sum[12])
         scrub_passes <= scrub_passes + 8'd1;
     end
   end
