@@ -340,7 +340,8 @@ Scrub
 -----
 
 With ``CTRL.SCRUB_EN`` set, the top issues one scrub op every
-``SCRUB_INTERVAL + 1`` cycles, to the slices in turn, walking set 0 to 255 and
+``SCRUB_INTERVAL + 1`` cycles, but never more than one in two cycles (so an
+interval of 0 acts as 1), to the slices in turn, walking set 0 to 255 and
 way 0 to 3 in each. A scrub op reads the tag word and one data word of a set,
 counts and corrects single-bit errors, writes corrected words back and handles
 an uncorrectable data word as a hit would, but answers nobody. An

@@ -73,6 +73,7 @@ module ska_dram_port
       cmd_ack        <= 4'd0;
       ack_late       <= 4'd0;
       dram_cmd_valid <= 1'b0;
+      dram_cmd_write <= 1'b0;
     end else begin
       ack_late <= cmd_ack;
       if (take)
@@ -80,6 +81,7 @@ module ska_dram_port
       for (int i = 0; i < 4; i++)
         cmd_ack[i] <= take & (grant == 2'(i));
       dram_cmd_valid <= take;
+      dram_cmd_write <= take & cmd_write[grant];
     end
   end
 
@@ -94,7 +96,6 @@ module ska_dram_port
   );
 
   always_ff @(posedge command_clk) begin
-    dram_cmd_write <= cmd_write[grant];
     dram_cmd_addr  <= address[grant];
     dram_cmd_tag   <= {grant, cmd_entry[grant]};
     dram_cmd_data  <= cmd_data[grant];

@@ -16,6 +16,7 @@ module ska_scrub_sequencer
 
   logic [7:0]  timer;
   logic        expire;
+  logic [1:0]  owed;
   logic        pending;
   logic [11:0] walk;         // {set, way, slice}
   logic [11:0] done_count;
@@ -32,13 +33,19 @@ module ska_scrub_sequencer
       timer <= timer + 8'd1;
   end
 
-  // A tick that finds the previous op still waiting for its slot is dropped.
+  // Ticks are owed until taken, up to two, so the rate holds whichever phase the
+  // timer has against the dispatch cycles. Faster than one op in two cycles it
+  // saturates.
   always_ff @(posedge clk) begin
     if (rst)
-      pending <= 1'b0;
-    else
-      pending <= expire | (pending & ~scrub_take);
+      owed <= 2'd0;
+    else if (expire && !scrub_take && owed != 2'd2)
+      owed <= owed + 2'd1;
+    else if (!expire && scrub_take)
+      owed <= owed - 2'd1;
   end
+
+  assign pending = owed != 2'd0;
 
   // WALK
   always_ff @(posedge clk) begin

@@ -1,0 +1,166 @@
+# SETTINGS
+FLOW_BUILD    ?= build
+FLOW_VT       ?= SLVT LVT RVT
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_OPENROAD ?= openroad
+FLOW_SETTINGS ?= flow/settings
+FLOW_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+FLOW_SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+FLOW_TOP_RTL   ?= $(FLOW_SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+FLOW_SLICE  := $(FLOW_BUILD)/ska_slice
+FLOW_TOP    := $(FLOW_BUILD)/ska_top
+FLOW_COMMON := flow/scripts/load.tcl
+
+# Views of the placed slice that the top is built with.
+FLOW_SLICE_VIEWS := $(FLOW_SLICE)/ska_slice.lef $(FLOW_SLICE)/ska_slice_SS.lib \
+                    $(FLOW_SLICE)/ska_slice_TT.lib $(FLOW_SLICE)/ska_slice_FF.lib
+
+# CONTENT STAMPS
+# A stamp holds the digest of a stage's inputs and is rewritten only when the
+# digest changes, so a stage runs again when an input's content changes and
+# not when its date does.
+define flow_digest
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "vt: $(FLOW_VT)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: flow-always
+flow-always:
+
+# OPENROAD STAGES
+# $(1) level, $(2) stage, $(3) input, $(4) script, $(5) further inputs,
+# $(6) environment
+define flow_stage
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/stamps/$(2)
+	@echo "== $(1) $(2)"
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@SETTINGS=$(FLOW_SETTINGS)/$(1).tcl DESIGN=$(1) VT="$(FLOW_VT)" SDC=constraints/$(1).func.sdc \
+	  STAGE_IN=$(3) STAGE_OUT=$$@ $(6) \
+	  $(FLOW_OPENROAD) -exit -no_init -no_splash flow/scripts/$(4) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+$(FLOW_BUILD)/$(1)/stamps/$(2): $(3) flow/scripts/$(4) $(FLOW_COMMON) $(FLOW_SETTINGS)/$(1).tcl $(5) flow-always
+	$$(call flow_digest,$$@,$(3) flow/scripts/$(4) $(FLOW_COMMON) $(FLOW_SETTINGS)/$(1).tcl $(5))
+endef
+
+# SYNTHESIS
+# $(1) level, $(2) RTL list, $(3) its name in the ORFS configuration
+define flow_synth
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/stamps/synth
+	@echo "== $(1) synthesis"
+	@test -d "$(FLOW_HOME)" || { echo "FLOW_HOME must name the flow scripts"; exit 1; }
+	@rm -rf $(FLOW_BUILD)/$(1)/orfs
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/orfs/$(1).mk \
+	  WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) SKA_ROOT=$(CURDIR) \
+	  $(3)="$(abspath $($(2)))" SKA_VT="$(FLOW_VT)" \
+	  CORNER=WC DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=4 \
+	  $(abspath $(FLOW_BUILD)/$(1)/orfs)/results/asap7/$(1)/base/1_2_yosys.v \
+	  > $(FLOW_BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/synth.log; exit 1; }
+	@cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
+	@cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	@grep -E "Chip area|cells$$$$" $(FLOW_BUILD)/$(1)/reports/synth_stat.txt | head -3
+$(FLOW_BUILD)/$(1)/stamps/synth: $($(2)) $(wildcard flow/orfs/$(1)*) flow-always
+	$$(call flow_digest,$$@,$($(2)) $(wildcard flow/orfs/$(1)*))
+endef
+
+# SLICE
+$(eval $(call flow_synth,ska_slice,FLOW_SLICE_RTL,SLICE_RTL))
+$(eval $(call flow_stage,ska_slice,2_1_floorplan,$(FLOW_SLICE)/1_synth.v,floorplan.tcl))
+$(eval $(call flow_stage,ska_slice,2_2_macros,$(FLOW_SLICE)/2_1_floorplan.odb,macros.tcl))
+$(eval $(call flow_stage,ska_slice,2_3_pins,$(FLOW_SLICE)/2_2_macros.odb,pins.tcl))
+$(eval $(call flow_stage,ska_slice,2_4_power,$(FLOW_SLICE)/2_3_pins.odb,power.tcl,flow/scripts/pdn_slice.tcl))
+$(eval $(call flow_stage,ska_slice,2_5_scan,$(FLOW_SLICE)/2_4_power.odb,scan.tcl))
+$(eval $(call flow_stage,ska_slice,3_1_global,$(FLOW_SLICE)/2_5_scan.odb,global_place.tcl,constraints/ska_slice.func.sdc))
+$(eval $(call flow_stage,ska_slice,3_2_detail,$(FLOW_SLICE)/3_1_global.odb,detail_place.tcl,constraints/ska_slice.func.sdc))
+
+# ABSTRACT
+# Each timing view is written in a session of its own corner, since with
+# several corners loaded every view takes the slow clock to output.
+$(FLOW_SLICE)/ska_slice_%.lib: $(FLOW_SLICE)/stamps/abstract_%
+	@echo "== ska_slice view $*"
+	@SETTINGS=$(FLOW_SETTINGS)/ska_slice.tcl DESIGN=ska_slice VT="$(FLOW_VT)" SDC=constraints/ska_slice.func.sdc \
+	  CORNER=$* STAGE_IN=$(FLOW_SLICE)/3_2_detail.odb VIEW=$@ \
+	  $(FLOW_OPENROAD) -exit -no_init -no_splash flow/scripts/timing_view.tcl > $(FLOW_SLICE)/logs/view_$*.log 2>&1 \
+	  || { tail -30 $(FLOW_SLICE)/logs/view_$*.log; exit 1; }
+$(FLOW_SLICE)/stamps/abstract_%: $(FLOW_SLICE)/3_2_detail.odb flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc flow-always
+	$(call flow_digest,$@,$(FLOW_SLICE)/3_2_detail.odb flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc)
+$(FLOW_SLICE)/ska_slice.lef: $(FLOW_SLICE)/stamps/abstract_lef
+	@echo "== ska_slice abstract"
+	@STAGE_IN=$(FLOW_SLICE)/3_2_detail.odb VIEW=$@ \
+	  $(FLOW_OPENROAD) -exit -no_init -no_splash flow/scripts/abstract.tcl > $(FLOW_SLICE)/logs/abstract.log 2>&1 \
+	  || { tail -30 $(FLOW_SLICE)/logs/abstract.log; exit 1; }
+$(FLOW_SLICE)/stamps/abstract_lef: $(FLOW_SLICE)/3_2_detail.odb flow/scripts/abstract.tcl flow-always
+	$(call flow_digest,$@,$(FLOW_SLICE)/3_2_detail.odb flow/scripts/abstract.tcl)
+
+# Make must keep the stamps that pattern rules reach.
+.SECONDARY: $(foreach corner,SS TT FF,$(FLOW_SLICE)/stamps/abstract_$(corner))
+
+# TOP
+FLOW_TOP_ENV = EXTRA_LEFS=$(FLOW_SLICE)/ska_slice.lef EXTRA_LIBS=$(FLOW_SLICE)/ska_slice_SS.lib
+$(eval $(call flow_synth,ska_top,FLOW_TOP_RTL,TOP_RTL))
+$(eval $(call flow_stage,ska_top,2_1_floorplan,$(FLOW_TOP)/1_synth.v,floorplan.tcl,$(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,2_2_macros,$(FLOW_TOP)/2_1_floorplan.odb,macros.tcl,,$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,2_3_pins,$(FLOW_TOP)/2_2_macros.odb,pins.tcl,,$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,2_4_power,$(FLOW_TOP)/2_3_pins.odb,power.tcl,flow/scripts/pdn_top.tcl,$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,2_5_scan,$(FLOW_TOP)/2_4_power.odb,scan.tcl,,$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,3_1_global,$(FLOW_TOP)/2_5_scan.odb,global_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,3_2_detail,$(FLOW_TOP)/3_1_global.odb,detail_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
+
+# REPORTS
+# $(1) level, $(2) environment
+define flow_report
+$(FLOW_BUILD)/$(1)/reports/summary.txt: $(FLOW_BUILD)/$(1)/stamps/report
+	@echo "== $(1) reports"
+	@SETTINGS=$(FLOW_SETTINGS)/$(1).tcl DESIGN=$(1) VT="$(FLOW_VT)" SDC=constraints/$(1).func.sdc \
+	  STAGE_IN=$(FLOW_BUILD)/$(1)/3_2_detail.odb REPORTS=$(FLOW_BUILD)/$(1)/reports $(2) \
+	  $(FLOW_OPENROAD) -exit -no_init -no_splash flow/scripts/report.tcl > $(FLOW_BUILD)/$(1)/logs/report.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(1)/logs/report.log; exit 1; }
+	@cat $$@
+$(FLOW_BUILD)/$(1)/stamps/report: $(FLOW_BUILD)/$(1)/3_2_detail.odb flow/scripts/report.tcl $(FLOW_COMMON) $(FLOW_SETTINGS)/$(1).tcl constraints/$(1).func.sdc flow-always
+	$$(call flow_digest,$$@,$(FLOW_BUILD)/$(1)/3_2_detail.odb flow/scripts/report.tcl $(FLOW_COMMON) $(FLOW_SETTINGS)/$(1).tcl constraints/$(1).func.sdc)
+$(FLOW_BUILD)/$(1)/reports/placed.png: $(FLOW_BUILD)/$(1)/reports/summary.txt flow/scripts/picture.py
+	@$(FLOW_PYTHON) flow/scripts/picture.py $(FLOW_BUILD)/$(1)/reports/placed.boxes $$@
+endef
+$(eval $(call flow_report,ska_slice))
+$(eval $(call flow_report,ska_top,$(FLOW_TOP_ENV)))
+
+# TARGETS
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place
+slice-synth: $(FLOW_SLICE)/1_synth.v
+slice-floorplan: $(FLOW_SLICE)/2_5_scan.odb
+slice-place: $(FLOW_SLICE)/reports/summary.txt $(FLOW_SLICE)/reports/placed.png
+slice-abstract: $(FLOW_SLICE_VIEWS)
+top-synth: $(FLOW_TOP)/1_synth.v
+top-floorplan: $(FLOW_TOP)/2_5_scan.odb
+top-place: $(FLOW_TOP)/reports/summary.txt $(FLOW_TOP)/reports/placed.png
+
+# CHECKS
+# ci-flow stops on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
+.PHONY: ci-flow ci-floorplan ci-early slice-early top-early
+ci-flow: $(FLOW_SLICE)/3_1_global.odb
+	@SETTINGS=$(FLOW_SETTINGS)/ska_slice.tcl DESIGN=ska_slice VT="$(FLOW_VT)" SDC=constraints/ska_slice.func.sdc \
+	  STAGE_IN=$< $(FLOW_OPENROAD) -exit -no_init -no_splash flow/scripts/flow_checks.tcl > $(FLOW_SLICE)/logs/flow_checks.log 2>&1 \
+	  || { grep -E "^FAIL|^Error|^Warning" -A3 $(FLOW_SLICE)/logs/flow_checks.log; exit 1; }
+	@tail -1 $(FLOW_SLICE)/logs/flow_checks.log
+
+ci-floorplan: $(FLOW_SLICE)/3_2_detail.odb
+	@ODB=$< SETTINGS=$(FLOW_SETTINGS)/ska_slice.tcl $(FLOW_OPENROAD) -exit -no_init -no_splash tests/check_floorplan.tcl \
+	  > $(FLOW_SLICE)/logs/check_floorplan.log 2>&1 || { grep -E "FAIL|Error" $(FLOW_SLICE)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(chain|ring|core)" $(FLOW_SLICE)/logs/check_floorplan.log
+	@for case in tests/cases/floorplan_bad*.tcl; do \
+	  log=$(FLOW_SLICE)/logs/check_$$(basename $$case .tcl).log; \
+	  if ODB=$< SETTINGS=$$case $(FLOW_OPENROAD) -exit -no_init -no_splash tests/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$case passed the floorplan check"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL" $$log || { echo "$$case did not run"; tail -5 $$log; exit 1; }; \
+	  echo "$$case fails as it must: $$(grep -m1 "^FAIL" $$log)"; \
+	done
+
+slice-early: $(FLOW_SLICE)/3_2_detail.odb
+	signoff run signoff/ska_slice.toml --early $<
+top-early: $(FLOW_TOP)/1_synth.v $(FLOW_SLICE_VIEWS)
+	signoff run signoff/ska_top.toml --early $<
+ci-early: slice-early top-early

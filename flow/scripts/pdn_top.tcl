@@ -1,0 +1,42 @@
+# CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The kit gives M8 and M9 no resistance, which stops the grid's own analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# STANDARD CELL GRID AND MESH
+# pdngen's default cut arrays break the V6 and V8 spacing rules, hence the
+# cut pitches on those connections.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 40 -offset 10
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 40 -offset 10
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+# M7 straps cross each slice's M6 supply pins and reach the mesh above.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells ska_slice -halo {2 2 2 2}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
+
+# SPARE BANKS
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2 2 2 2}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,58 @@
+# FLOORPLAN
+set floorplan(style)       block
+set floorplan(aspect)      1.6
+set floorplan(utilisation) 0.53
+set floorplan(core_margin) 2.16
+set floorplan(max_utilisation) 0.70
+
+# MACROS
+# West to east along the south core edge, with the gap after each macro. A
+# macro's pins lie on its west edge at R0 and on its east edge at MY.
+set macros(master)       fakeram_256x128
+set macros(tag_pattern)  *tag*
+set macros(row)          {data MY data R0 tag MY data R0 data MY}
+set macros(gaps)         {20 2.16 20 2.16}
+set macros(orientations) {R0 MY}
+set macros(halo)         2
+set macros(min_channel)  15
+
+# PINS
+# Port groups in the order of the interface table, west to east.
+set pins(north) {
+  req_valid req_op req_tag req_key req_line req_index req_ready
+  rsp_valid rsp_seq rsp_data core_clk core_rst
+  mem_cmd_valid mem_cmd_write mem_cmd_line mem_cmd_entry mem_cmd_data mem_cmd_ack
+  mem_fill_valid mem_fill_entry mem_fill_data
+  spare_ce spare_we spare_addr spare_wdata spare_rdata spare_mode spare_macro
+  init_done scan_en scan_in scan_out
+}
+set pins(north_anchor) {}
+set pins(west)          {ring_clk ring_rst ring_in scan_ring_in}
+set pins(east)          {ring_out scan_ring_out}
+set pins(side_span)     {0.82 0.96}
+set pins(layer_north)   M5
+set pins(layer_side)    M4
+
+# POWER
+set power(grid)         pdn_slice.tcl
+set power(rail_layers)  {M1 M2}
+set power(strap_layers) {M5 M6}
+set power(pin_layer)    M6
+set power(top_layer)    M6
+
+# SCAN
+set scan(chains)      8
+set scan(ring_chains) 1
+set scan(core_clock)  core_clk
+set scan(ring_clock)  ring_clk
+set scan(sync_first)  {*.meta$*}
+set scan(blocks)      {}
+
+# PLACEMENT
+set place(density)  0.80
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set place(tap_distance) 25
+
+# ROUTING
+set route(signal_layers) {M2 M6}
+set route(clock_layers)  {M4 M6}

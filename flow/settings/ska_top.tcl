@@ -1,0 +1,64 @@
+# FLOORPLAN
+set floorplan(style)         top
+set floorplan(block_master)  ska_slice
+set floorplan(block_count)   4
+set floorplan(block_channel) 8
+set floorplan(block_margin)  10
+set floorplan(macro_height)  84
+set floorplan(macro_halo)    2
+set floorplan(band)          25
+set floorplan(core_margin)   2.16
+set floorplan(utilisation)   0.40
+set floorplan(max_utilisation) 0.70
+
+# MACROS
+# The spare banks face each other across a channel at the strip's centre.
+set macros(master)       fakeram_256x128
+set macros(tag_pattern)  {}
+set macros(row)          {bank MY bank R0}
+set macros(gaps)         {20}
+set macros(orientations) {R0 MY}
+set macros(halo)         2
+set macros(min_channel)  15
+
+# PINS
+# Port groups in the order of the interface table, west to east. The clock
+# stands at the centre, above the spare banks, which the other ports keep
+# clear of.
+set pins(north) {
+  req_valid req_ready req_data rsp_valid rsp_data core_clk core_rst_n
+  dram_cmd_valid dram_cmd_write dram_cmd_addr dram_cmd_tag dram_cmd_data
+  dram_cmd_credit dram_fill_valid dram_fill_tag dram_fill_data
+  scan_en scan_in scan_out
+}
+set pins(north_anchor) core_clk
+set pins(north_gap)    60
+set pins(west)         {ring_clk ring_rst_n ring_in scan_ring_in}
+set pins(east)         {ring_out scan_ring_out}
+set pins(side_span)    {0.42 0.50}
+set pins(layer_north)  M5
+set pins(layer_side)   M4
+
+# POWER
+set power(grid)         pdn_top.tcl
+set power(rail_layers)  {M1 M2}
+set power(strap_layers) {M5 M6 M7 M8 M9}
+set power(pin_layer)    M9
+set power(top_layer)    M9
+
+# SCAN
+set scan(chains)      8
+set scan(ring_chains) 1
+set scan(core_clock)  core_clk
+set scan(ring_clock)  ring_clk
+set scan(sync_first)  {*.meta$*}
+set scan(blocks)      {ska_slice}
+
+# PLACEMENT
+set place(density)  0.55
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set place(tap_distance) 25
+
+# ROUTING
+set route(signal_layers) {M2 M7}
+set route(clock_layers)  {M4 M7}
