@@ -105,11 +105,12 @@ which the request is accepted.
      - local delay registers; spare read data register in the top
    * - 6
      - slice
-     - aligned registers (local) and spare pin register
+     - aligned registers, taking the local delay register or, for the macro
+       mapped to the spare, the spare pin
    * - 7
      - slice
-     - map mux, tag SEC-DED, tag forwarding, IFT lookup, four compares, hit or
-       victim way, data way select, data forwarding selects
+     - tag SEC-DED, tag forwarding, IFT lookup, four compares, hit or victim
+       way, data way select, data forwarding selects
    * - 8
      - slice
      - data forwarding mux, data SEC-DED, key mux, access check, IFT decision,

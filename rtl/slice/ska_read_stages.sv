@@ -1,5 +1,6 @@
-// Op stages 3 to 6 with the local read, delay and aligned registers and the spare pin register.
+// Op stages 3 to 6 with the local read, delay and aligned registers.
 module ska_read_stages
+  import ska_pkg::*;
   import ska_slice_pkg::*;
 (
   input  logic                  clk,
@@ -21,8 +22,7 @@ module ska_read_stages
   output logic                  op_valid,
   output op_t                   op,
   output logic [103:0]          local_tag,
-  output logic [3:0][119:0]     local_data,
-  output logic [121:0]          spare_word
+  output logic [3:0][119:0]     local_data
 );
 
   logic [6:3]          stage_valid;
@@ -36,6 +36,9 @@ module ska_read_stages
   logic [103:0]        delay_tag;
   logic [3:0][119:0]   delay_data;
   logic [103:0]        tag_fields;
+  logic [103:0]        spare_fields;
+  logic                tag_mapped;
+  logic [3:0]          data_mapped;
 
   // OP STAGES
   always_ff @(posedge clk) begin
@@ -56,7 +59,8 @@ module ska_read_stages
   // Only the code bits of the macro words are kept: the low 26 bits of every
   // tag field and the low 120 bits of a data word.
   for (genvar w = 0; w < 4; w++) begin : g_fields
-    assign tag_fields[26*w +: 26] = tag_rdata[32*w +: 26];
+    assign tag_fields[26*w +: 26]   = tag_rdata[32*w +: 26];
+    assign spare_fields[26*w +: 26] = spare_rdata[32*w +: 26];
   end
 
   // READ DATA REGISTERS
@@ -95,14 +99,21 @@ module ska_read_stages
     .gated_clk(aligned_clk)
   );
 
-  always_ff @(posedge aligned_clk) begin
-    local_tag  <= delay_tag;
-    local_data <= delay_data;
+  // The aligned registers are also the spare pin registers: the word of a macro
+  // mapped to the spare is taken from the pin here, so that cycle 7 starts from
+  // one word for each macro and carries no map mux.
+  assign tag_mapped = stage_op[5].spare_mode == SPARE_MAPPED && stage_op[5].spare_macro == 3'd0;
+
+  for (genvar w = 0; w < 4; w++) begin : g_mapped
+    assign data_mapped[w] = stage_op[5].spare_mode == SPARE_MAPPED &&
+                            stage_op[5].spare_macro == 3'(w + 1);
   end
 
-  // SPARE PIN REGISTER
-  always_ff @(posedge clk) begin
-    spare_word <= spare_rdata[121:0];
+  always_ff @(posedge aligned_clk) begin
+    local_tag <= tag_mapped ? spare_fields : delay_tag;
+    for (int w = 0; w < 4; w++) begin
+      local_data[w] <= data_mapped[w] ? spare_rdata[119:0] : delay_data[w];
+    end
   end
 
 endmodule

@@ -184,7 +184,6 @@ module ska_slice
   op_t               read_op;
   logic [103:0]      local_tag;
   logic [3:0][119:0] local_data;
-  logic [121:0]      spare_word;
 
   ska_read_stages u_read_stages (
     .clk        (core_clk),
@@ -198,8 +197,7 @@ module ska_slice
     .op_valid   (read_valid),
     .op         (read_op),
     .local_tag  (local_tag),
-    .local_data (local_data),
-    .spare_word (spare_word)
+    .local_data (local_data)
   );
 
   // CYCLES 7 TO 9
@@ -239,7 +237,6 @@ module ska_slice
     .op                (read_op),
     .local_tag         (local_tag),
     .local_data        (local_data),
-    .spare_word        (spare_word),
     .lookup_line       (lookup_line),
     .lookup_match      (lookup_match),
     .lookup_entry      (lookup_entry),

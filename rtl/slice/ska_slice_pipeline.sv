@@ -11,7 +11,6 @@ module ska_slice_pipeline
   input  op_t                   op,
   input  logic [103:0]          local_tag,
   input  logic [3:0][119:0]     local_data,
-  input  logic [121:0]          spare_word,
 
   // IFT LOOKUP, CYCLE 7
   output logic [25:0]           lookup_line,
@@ -77,8 +76,6 @@ module ska_slice_pipeline
   // CYCLE 7
 
   logic [7:0]        set;
-  logic              tag_mapped;
-  logic [103:0]      spare_tag;
   logic [103:0]      tag_code;
   logic [3:0][119:0] data_code;
   logic [3:0][19:0]  decoded;
@@ -117,15 +114,11 @@ module ska_slice_pipeline
   assign set         = op.line[7:0];
   assign lookup_line = op.line;
 
-  // MAP MUX
-  for (genvar w = 0; w < 4; w++) begin : g_map
-    assign spare_tag[26*w +: 26] = spare_word[32*w +: 26];
-    assign data_code[w] = (op.spare_mode == SPARE_MAPPED && op.spare_macro == 3'(w + 1)) ?
-                          spare_word[119:0] : local_data[w];
-  end
+  assign tag_code = local_tag;
 
-  assign tag_mapped = op.spare_mode == SPARE_MAPPED && op.spare_macro == 3'd0;
-  assign tag_code   = tag_mapped ? spare_tag : local_tag;
+  for (genvar w = 0; w < 4; w++) begin : g_words
+    assign data_code[w] = local_data[w];
+  end
 
   // TAG DECODE
   for (genvar w = 0; w < 4; w++) begin : g_tag_decode

@@ -167,6 +167,24 @@ module ska_top
     .request_take   (request_take)
   );
 
+  // USED SLICE OUTPUTS
+  // Status bit 2, bit 7 of every write-back byte and the entry bits above the
+  // table's size are constant at the slice, so its timing view has no arc for
+  // them. They are taken as constants here instead of being registered.
+  localparam int ENTRY_USED = $clog2(IFT_ENTRIES);
+
+  logic [3:0][15:0]  rsp_data_used;
+  logic [3:0][127:0] cmd_data_used;
+  logic [3:0][5:0]   cmd_entry_used;
+
+  for (genvar g = 0; g < 4; g++) begin : g_used
+    assign rsp_data_used[g]  = {slice_rsp_data[g][15:3], 1'b0, slice_rsp_data[g][1:0]};
+    assign cmd_entry_used[g] = 6'(slice_cmd_entry[g][ENTRY_USED-1:0]);
+    for (genvar k = 0; k < 16; k++) begin : g_byte
+      assign cmd_data_used[g][8*k +: 8] = {1'b0, slice_cmd_data[g][8*k +: 7]};
+    end
+  end
+
   // RESPONSE MERGE
   ska_response_merge u_response_merge (
     .clk                  (core_clk),
@@ -174,7 +192,7 @@ module ska_top
     .scan_en              (scan_en),
     .slice_rsp_valid      (slice_rsp_valid),
     .slice_rsp_seq        (slice_rsp_seq),
-    .slice_rsp_data       (slice_rsp_data),
+    .slice_rsp_data       (rsp_data_used),
     .range_write          (range_write),
     .range_response       (range_response),
     .range_sent           (range_sent),
@@ -251,8 +269,8 @@ module ska_top
     .cmd_valid      (slice_cmd_valid),
     .cmd_write      (slice_cmd_write),
     .cmd_line       (slice_cmd_line),
-    .cmd_entry      (slice_cmd_entry),
-    .cmd_data       (slice_cmd_data),
+    .cmd_entry      (cmd_entry_used),
+    .cmd_data       (cmd_data_used),
     .cmd_ack        (slice_cmd_ack),
     .fill_valid     (slice_fill_valid),
     .fill_entry     (fill_entry),
