@@ -18,5 +18,6 @@ ci: ci-function ci-flow ci-early ci-floorplan
 
 -include model/model.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 .PHONY: help ci ci-function

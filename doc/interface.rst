@@ -343,8 +343,9 @@ With ``CTRL.SCRUB_EN`` set, the top issues one scrub op every
 ``SCRUB_INTERVAL + 1`` cycles, but never more than one in two cycles (so an
 interval of 0 acts as 1), to the slices in turn, walking set 0 to 255 and
 way 0 to 3 in each. A scrub op reads the tag word and one data word of a set,
-counts and corrects single-bit errors, writes corrected words back and handles
-an uncorrectable data word as a hit would, but answers nobody. An
+counts and corrects single-bit errors, writes corrected words back (and writes
+nothing where it finds no error) and handles an uncorrectable data word as a
+hit would, but answers nobody. An
 uncorrectable data word of an invalid way is rewritten as zero keys.
 ``SCRUB_PASSES`` counts completed passes over all four slices.
 

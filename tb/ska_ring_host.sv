@@ -17,13 +17,17 @@ module ska_ring_host (
   int        timeout_cycles = 4000;
   int        last_cycles = 0;     // ring cycles of the last transaction
   longint    cycle = 0;
+  longint    abort_cycle = -100;
   ska_rng    rng = new(64'd5003);
+  bit        trace = 0;
 
   initial ring_in = 8'h00;
 
   // MONITOR
   always @(posedge clk) begin
     cycle++;
+    if (abort)
+      abort_cycle = cycle;
     if (!rst_n) begin
       count = 0;
       settle = 0;
@@ -41,9 +45,14 @@ module ska_ring_host (
     end else begin
       partial[7:0] = ring_out;
       count = 0;
-      if (!waiting)
+      if (trace)
+        $display("ring %0d: packet %06h", cycle, partial);
+      // A response that completes while its transaction is being given up, before
+      // the ring reset has passed its synchroniser, belongs to that transaction.
+      if (!waiting && cycle - abort_cycle > 12)
         fail($sformatf("ring packet %06h with no transaction outstanding", partial));
-      packets.push_back(partial);
+      if (waiting)
+        packets.push_back(partial);
     end
   end
 
@@ -61,6 +70,8 @@ module ska_ring_host (
       fail("stale ring packet before a transaction");
     packets.delete();
     waiting = 1;
+    if (trace)
+      $display("ring %0d: send %02h %02h %02h", cycle, b0, b1, b2);
     bytes[0] = b0;
     bytes[1] = b1;
     bytes[2] = b2;

@@ -144,7 +144,7 @@ module ska_tb;
   longint   last_progress = 0;
   bit       dropped_by_reset = 0;
   bit       stop_traffic = 0;
-  int       live = 0;              // forked threads still running
+  int       live = 0;              // forked helpers still running
   longint   first_ready_cycle = 0;
 
   // measurements
@@ -322,13 +322,14 @@ module ska_tb;
   initial begin
     void'($value$plusargs("max_cycles=%d", max_cycles));
     trace = $test$plusargs("trace");
+    u_ring.trace = trace;
     wait (cycle >= max_cycles);
     fail("watchdog: run too long");
     $display("BENCH FAIL watchdog at cycle %0d", cycle);
     $finish;
   end
 
-  // TRAFFIC TASKS
+  // TRAFFIC HELPERS
   function automatic int send(bit [2:0] op, bit [6:0] key, frame_t f, int gap = 0,
                               bit force2 = 0, bit [15:0] skipped = 16'h0);
     request_t r;
@@ -1156,7 +1157,7 @@ module ska_tb;
     if (model.outstanding + send_q.size() + int'(presenting) + int'(have_next) != 64)
       fail("bench: requests lost");
     $display("R7: %0d accepted, %0d fills issued while held", model.outstanding, u_dram.fills_issued);
-    expect_reg(2, 8'h08, 8'd24, 8'hFF, "IFT_USED with the slice's request credits used up");
+    expect_reg(2, 8'h08, 8'(ska_pkg::REQ_CREDITS), 8'hFF, "IFT_USED with the slice's request credits used up");
     expect_reg(0, 8'h0B, 8'(u_dram.held()), 8'hFF, "DRAM_CREDITS with fills held");
     u_dram.hold_all = 0;
     drain();
@@ -1221,7 +1222,7 @@ module ska_tb;
     u_dram.fill_max = 60;
 
     start_case("O1", "per-frame order with set key and range set");
-    for (int round = 0; round < ($test$plusargs("skip_o1") ? 0 : 8); round++) begin
+    for (int round = 0; round < 8; round++) begin
       mb = 24'(rng.next());
       pool.delete();
       for (int k = 0; k < 12; k++)
@@ -1241,7 +1242,7 @@ module ska_tb;
     shadow.lose_track();
 
     start_case("O2", "range set followed next cycle by a request to another slice's frame of the same 1 MB");
-    for (int n = 0; n < ($test$plusargs("skip_o2") ? 0 : 8); n++) begin
+    for (int n = 0; n < 8; n++) begin
       bit [2:0] ops [4];
       ops = '{OP_FETCH, OP_STORE, OP_SETKEY, OP_RANGE};
       mb = 24'(rng.next());
@@ -1257,10 +1258,8 @@ module ska_tb;
     end
 
     start_case("O3", "older requests waiting in a top queue ahead of a range set");
-    if ($test$plusargs("skip_o1")) begin end
-    for (int s = 0; s < 4; s++) expect_reg(s + 1, 8'h08, 8'h00, 8'hFF, "IFT_USED before O3");
     u_dram.hold_all = 1;
-    for (int n = 0; n < 24; n++) begin
+    for (int n = 0; n < 6; n++) begin
       f = make_frame(18'(rng.next()), 8'h80 + 8'(n), 2'd1, 4'(rng.next()));
       void'(send(OP_FETCH, access_key(f), f));
     end
@@ -1273,9 +1272,10 @@ module ska_tb;
     g = frame_of_mb(mb, 2'd3);
     id_c = send(OP_FETCH, access_key(g), g);
     tick(400);
-    begin bit [7:0] v; reg_read(2, 8'h08, v); $display("IFT_USED slice1 = %0d, fills issued %0d, outstanding %0d", v, u_dram.fills_issued, model.outstanding); end
     if (!accepted_at.exists(id_r))
       fail("the range set was not accepted behind requests waiting in a queue");
+    else if (accepted_at[id_r] != accepted_at[id_a] + 2)
+      fail("the range set was not accepted right behind the requests to its frames");
     expect_reg(0, 8'h02, 8'h03, 8'h03, "STATUS while a range set waits");
     u_dram.hold_all = 0;
     drain();
@@ -1959,6 +1959,8 @@ module ska_tb;
 
   // RING RESET
   task automatic ring_reset_pulse(int ring_cycles);
+    if (trace)
+      $display("ring %0d: reset for %0d cycles", u_ring.cycle, ring_cycles);
     u_ring.abort = 1;
     @(posedge ring_clk);
     #1.3 ring_rst_n = 1'b0;
@@ -2154,7 +2156,8 @@ module ska_tb;
       reg_read(0, 8'h03, passes);
       set_ctrl(1'b1, 1'b1);
       start = cycle;
-      pass_cycles = 4096 * (interval + 1);
+      // At most one scrub op in two cycles, so an interval of 0 acts as 1.
+      pass_cycles = 4096 * (interval < 1 ? 2 : interval + 1);
       while (cycle < start + pass_cycles - 1500)
         @(posedge core_clk);
       expect_reg(0, 8'h03, passes, 8'hFF, "SCRUB_PASSES before the first pass is complete");

@@ -239,6 +239,7 @@ module ska_slice_pipeline
   op_t               s7_op;          // replay flag is used up in cycle 7
   // verilator lint_on UNUSEDSIGNAL
   field_t [3:0]      s7_fields;
+  logic              s7_tag_fixed;
   logic              s7_hit;
   logic [1:0]        s7_hit_way;
   logic              s7_any_bad;
@@ -277,6 +278,7 @@ module ska_slice_pipeline
     s7_entry          <= lookup_entry;
     s7_head           <= head;
     s7_wb_free        <= lookup_wb_free;
+    s7_tag_fixed      <= tag_corrected;
   end
 
   // CYCLE 8
@@ -286,6 +288,7 @@ module ska_slice_pipeline
   logic         decoded_uncorrectable;
   logic [119:0] word;
   logic         word_uncorrectable;
+  logic         word_corrected;
   logic [6:0]   old_key;
   logic [6:0]   new_key;
   logic         allowed;
@@ -333,6 +336,7 @@ module ska_slice_pipeline
 
   assign word               = s7_forward ? history[s7_forward_select].word : decoded_word;
   assign word_uncorrectable = !s7_forward && decoded_uncorrectable;
+  assign word_corrected     = !s7_forward && decoded_corrected;
 
   // KEY MUX AND ACCESS CHECK
   assign old_key = word[7*s7_op.index +: 7];
@@ -398,20 +402,22 @@ module ska_slice_pipeline
       decide_valid  = 1'b1;
       decide_action = ACT_FILL_DONE;
     end else if (is_scrub) begin
-      // An uncorrectable word of an invalid way is rewritten as zero keys,
-      // of a good valid way handled as on a hit, of a bad way left alone.
-      tag_write  = 1'b1;
+      // Scrub writes back only what it corrects or marks. An uncorrectable word
+      // of an invalid way is rewritten as zero keys, of a good valid way handled
+      // as on a hit, of a bad way left alone.
+      tag_write  = s7_tag_fixed;
       data_used  = 1'b1;
       respond    = 1'b1;
       sequencer  = 1'b1;
       kind       = SEQ_SCRUB;
       change_way = s7_data_way;
       if (!word_uncorrectable) begin
-        data_write = 1'b1;
+        data_write = word_corrected;
       end else if (!scrub_valid) begin
         data_write  = 1'b1;
         data_source = SOURCE_ZERO;
       end else if (!scrub_bad) begin
+        tag_write    = 1'b1;
         change       = 1'b1;
         change_flags = scrub_dirty ? FLAGS_BAD : FLAGS_INVALID;
       end

@@ -1,0 +1,90 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is the
+worst setup slack at the slow corner after detailed placement, with ideal
+clocks, scan flops and clock gates in, 5% derates and 30 ps uncertainty, from
+the flow's own report (``reports/summary.txt`` of the level). No run has
+reached clock tree synthesis yet, so hold, routing overflow and DRC are not
+measured; global-route overflow is from the placer's routability estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - std-cell area (um2)
+   * - slice-rvt-first
+     - slice
+     - detailed placement
+     - -185.1
+     - -255.2
+     - not run
+     - not run
+     - not run
+     - 41,544
+     - 6,162
+   * - slice-slvt-first
+     - slice
+     - detailed placement
+     - -36.6
+     - -20.3
+     - not run
+     - not run
+     - not run
+     - 41,811
+     - 6,147
+   * - slice-abc-area
+     - slice
+     - detailed placement
+     - -134.7
+     - -174.7
+     - not run
+     - not run
+     - not run
+     - 46,378
+     - 6,347
+   * - slice-ift16-density76
+     - slice
+     - detailed placement
+     - -89.0
+     - -14.1
+     - not run
+     - not run
+     - not run
+     - 31,197
+     - 4,807
+   * - slice-ift16-density80
+     - slice
+     - detailed placement
+     - -71.0
+     - -6.9
+     - not run
+     - not run
+     - not run
+     - 31,128
+     - 4,791
+   * - slice-aligned-map
+     - slice
+     - detailed placement
+     - -5.0
+     - -0.009
+     - not run
+     - not run
+     - not run
+     - 29,572
+     - 4,612
+
+Records:
+
+- ``slice_vt_order.rst``: threshold voltage order for synthesis
+- ``slice_sizing.rst``: IFT_ENTRIES from the first synthesis count
+- ``slice_cycle7.rst``: the cycle 7 path and the aligned registers
+- ``top_place.rst``: the top at placement
