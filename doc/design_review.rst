@@ -30,14 +30,14 @@ of the top-level testbench), a model or a run.
      - high
      - Tag and data words are forwarded from a three-entry write history and
        the op two slots ahead.
-     - pipeline model; bench ``order`` (CASE R2)
+     - pipeline model; bench ``order`` (CASE R2, R2b)
    * - R3
      - A miss picks clean way v, a store then dirties v, and the fill
        overwrites it with no write-back; a second miss also picks v.
      - high
      - The entry reserves (set, way), the victim is invalidated in the miss's
        write slot, and victim choice skips reserved ways.
-     - both models; bench ``misses`` (CASE R3)
+     - both models; bench ``misses`` (CASE R3, R3b)
    * - R4
      - A fetch parked behind a write-back waits for a completion the port
        never gives, or fills the old keys.
@@ -51,21 +51,21 @@ of the top-level testbench), a model or a run.
      - high
      - Four queues steered at entry, each dispatching on its own slot, credit
        and merge reservation.
-     - bench ``workload``, figure ``hit_fetches_per_kcycle``
+     - bench ``workload`` (CASE W1), figure ``hit_fetches_per_kcycle``
    * - R6
      - Core reset alone clears the key region base and the spare map; the
        next fill reads the wrong address and the failed macro returns.
      - high
      - Configuration is cleared only with both resets asserted;
        ``req_ready`` waits for the enable bit and the reset sweep.
-     - bench ``core_reset`` and ``ring_reset`` (CASE R6)
+     - bench ``core_reset`` (CASE R6, R6a to R6d) and ``ring_reset`` (CASE RR1, RR2)
    * - R7
      - 64 cold misses to one slice take 32 entries and the 33rd has nowhere
        to go.
      - high
      - Request credits per slice; a miss with no free way waits in its own
        entry and retries.
-     - message model; bench ``misses`` (CASE R7)
+     - message model; bench ``misses`` (CASE R7, R3b)
    * - R8
      - A scrub reads a set, a store then dirties way 2, and the scrub writes
        the old tag word back.
@@ -78,21 +78,21 @@ of the top-level testbench), a model or a run.
      - medium
      - The reset sweep writes zero words (a codeword); an uncorrectable word is
        never written back and answers status 2.
-     - bench ``ecc`` (CASE R9); four-state reset simulation
+     - bench ``ecc`` (CASE R9, E3); four-state reset simulation
    * - R10
      - During a copy a fill writes set 40 only locally; after the remap a
        fetch reads the stale spare word.
      - high
      - Every write to the macro is mirrored from the copy's start; each op
        latches the map in cycle 3.
-     - pipeline model; bench ``spare`` (CASE R10)
+     - pipeline model; bench ``spare`` (CASE R10, R10b)
    * - R11
      - Forwarding, data SEC-DED, key mux, access check and a full re-encode
        in cycle 8 need about 1.2 ns at SS.
      - high
      - Forwarding selects in cycle 7, check bits updated from the changed bits
        in cycle 9.
-     - placed slice timing at the slow corner (runs record)
+     - placed slice timing at the slow corner (run record "Slice: the cycle 7 path")
    * - R12
      - A strip only as tall as a standing macro leaves only M6 for about
        1,280 east-west nets past the spares.
@@ -105,7 +105,7 @@ of the top-level testbench), a model or a run.
      - medium
      - 3,400 um2 of cells, core near 178 x 111 um, top near 760 x 250 um with
        10 um margins; outline fixed at RTL freeze.
-     - first synthesis count and floorplan record
+     - first synthesis count (run record "Slice: sizing the in-flight table")
    * - R14
      - Port delays counted from the clock source would be eaten by balancing
        the top's port registers to the slices.
@@ -120,39 +120,40 @@ of the top-level testbench), a model or a run.
      - A range set is a barrier: ``req_ready`` drops from the next cycle, line
        sets go out only when the queues are empty, and nothing is accepted
        until the range set has answered.
-     - bench ``order`` (CASE S1)
+     - bench ``order`` (CASE O2, O3)
    * - S2
      - A request to a line just chosen as dirty victim looks up before the
        write-back entry exists, fills the line first and gets the old keys.
      - high
      - The lookup is in cycle 7, after the victim's cycle 8 has created the
        write-back entry, so the request parks behind it.
-     - pipeline model; bench ``misses`` (CASE S2)
+     - pipeline model; bench ``misses`` (CASE R4)
    * - S3
      - A request parked behind a full set leaves no trace of its line; a later
        request to that line misses into a freed way and answers first.
      - high
      - A miss with no free way gets an entry of its own line in WAIT, so later
        requests park behind it.
-     - message model; bench ``misses`` (CASE S3)
+     - message model; bench ``misses`` (CASE R3b, five misses to one set; the exact
+       sequence with a later fill released first has no bench case yet)
    * - S4
      - With dirty victims each miss needs a fill and a write-back entry, so
        credits of one entry a request run the IFT out.
      - high
      - Write-back buffers are limited to four and a miss that finds none waits;
        credits are entries less the write-back buffers and line sets.
-     - message model; bench ``misses`` (CASE S4)
+     - message model; bench ``misses`` (CASE R7b)
    * - S5
      - A store dirties a clean line two cycles before a miss in the same set
        takes it as victim; the miss sees the old clean tag and drops the C bit.
      - high
      - Each op's tag change is registered at the end of its cycle 8 and
        applied to the tag check of the op two slots behind.
-     - pipeline model; bench ``misses`` (CASE S5)
+     - pipeline model; no bench case yet
    * - S6
      - Two flipped bits in a dirty way's tag field make a fetch of that line
        miss and fill old keys with a good status.
      - high
      - An uncorrectable tag field is valid, dirty and bad; a request that hits
        no good way in such a set answers status 2 and starts no fill.
-     - bench ``ecc`` (CASE S6)
+     - bench ``ecc`` (CASE E6)

@@ -77,10 +77,20 @@ measured; global-route overflow is from the placer's routability estimate.
      - -5.0
      - -0.009
      - not run
-     - not run
+     - 0 (global route)
      - not run
      - 29,572
      - 4,612
+   * - top-first
+     - top
+     - detailed placement
+     - +28.0
+     - 0
+     - not run
+     - 0 (global route)
+     - not run
+     - 26,356
+     - 3,758
 
 Records:
 

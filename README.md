@@ -1,0 +1,100 @@
+# Basketry-SKA
+
+Basketry-SKA is a storage-key cache that sits beside a mainframe memory
+controller. It holds the 7-bit storage keys of 65,536 frames of 4 KB (256 MB),
+checks the access key of every fetch and store, sets the reference and change
+bits by read-modify-write, and fills and writes back lines of 16 keys over a
+credit-based key-region port. It is built in ASAP7 for core_clk at 1.0 GHz at
+the slow corner, as a top `ska_top` with four copies of a hardened slice
+`ska_slice` (five 256x128 SRAM macros each) and two spare banks.
+
+![ska_top after placement](runs/ska_top_placed.png)
+
+The design is **not signed off**. Both levels are synthesised and placed at
+1.0 GHz; the clock trees, routing, GDS and the full sign-off run are not done
+yet (see Open items).
+
+## Targets and results
+
+Figures come from the runs named, on commit `0137fb8` for the bench and
+`6d7c512` for the layout.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | bench `workload` |
+| key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | bench `latency`, `spare` |
+| slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -5.0 ps | `runs/slice_cycle7.rst` |
+| top setup slack at placement (slices by their views) | at least -50 ps | +28.0 ps | `runs/top_place.rst` |
+| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 29,572 placed | `runs/slice_sizing.rst` |
+| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 26,356 placed | `runs/top_place.rst` |
+| cells as placed, both levels (plan about 111,000) | | 144,644 | slice x 4 + top |
+| SLVT share per level | at most 28% | slice 31.0% | `make build/checks/levels/ska_slice/level.txt` |
+| core_clk skew across both levels | 100 ps | not measured | no clock tree yet |
+| core_clk insertion delay | 595 ps | not measured | no clock tree yet |
+| static IR drop per rail | slice 1.0%, top 2.0% | not measured | not routed |
+| read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` both levels |
+| flat timing, four contexts | no negative slack | not run on routed views | `make check-flat-timing` |
+
+## Requirements
+
+- `signoff` (the project's sign-off command), OpenROAD, OpenROAD-flow-scripts
+  at `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`,
+  Verilator 5, Icarus Verilog 12 or later, KLayout, GNU make, Python 3.
+- `rumur` (Debian package) for `make model`, which CI does not run.
+
+## Use
+
+The test command, run by CI on every landing:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+slice's flow through global placement with its checks (unconstrained
+endpoints, constraints that match nothing, illegal macros, unconnected
+supplies), `signoff run --early` on the placed slice and the synthesised top,
+and the floorplan and scan check on the placed slice, which is also shown to
+fail on two bad settings.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make model` | both Murphi models at their sizes (about 4 minutes) |
+| `make slice-place`, `make top-place` | synthesis through detailed placement of a level |
+| `make slice-abstract` | the slice's LEF and Liberty (SS, TT, FF) for the top |
+| `make check-four-state` | Icarus four-state reset simulation of the top |
+| `make check-scan-shift` | shift through every chain of both levels |
+| `make check-flat-timing` | flat timing of both levels in all four contexts, skew, insertion delay, SLVT share |
+| `make checks-fail` | each of those scripts on a bad input, which must fail |
+
+`build/` holds every result and is not committed; `make` rebuilds each
+stage when the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | the plan (specification), the interface note, the design review, the models note |
+| `rtl/` | SystemVerilog, one module per file: `common/`, `slice/`, `top/` |
+| `tb/` | the top-level testbench, the reference model, the key-region port model, the SRAM model |
+| `model/` | Murphi models of the IFT messages and of the slice pipeline |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | synthesis settings, the Tcl stages and `flow.mk` |
+| `checks/` | the project's own checks: four-state, scan shift, flat timing |
+| `signoff/` | the locked limits and the sign-off configurations |
+| `runs/` | the table of runs, their records and the layout pictures |
+| `tests/` | the floorplan check and the bad inputs every own check must fail on |
+
+## Open items
+
+- Clock trees, hold repair, routing, GDS and the full `signoff run` at both
+  levels; skew, insertion delay, IR drop, DRC and LVS are therefore not
+  measured.
+- The SLVT share of the slice is 31.0% against 28%, because synthesis names
+  SLVT first for the flops (`runs/slice_vt_order.rst`).
+- The slice is 23% over its cell estimate and the total as placed is about
+  145,000 cells against about 111,000 (`runs/slice_sizing.rst`).
+- The slice constraint file holds its first budgets (60% outside); it has not
+  been rebudgeted from flat timing with extracted parasitics.
+- CI takes well over its 20-minute aim, mostly in building the bench twice
+  and drawing mutants at both levels.
