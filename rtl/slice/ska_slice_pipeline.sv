@@ -339,7 +339,18 @@ module ska_slice_pipeline
   assign word_corrected     = !s7_forward && decoded_corrected;
 
   // KEY MUX AND ACCESS CHECK
-  assign old_key = word[7*s7_op.index +: 7];
+  // KEY SELECT
+  // The key is selected and put back by a mux over the 16 places, not by a
+  // part select at a variable offset, which the synthesis front end built
+  // wrongly here.
+  always_comb begin
+    old_key = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (s7_op.index == 4'(k)) begin
+        old_key = word[7*k +: 7];
+      end
+    end
+  end
 
   assign is_key_op   = !s7_op.fill && (s7_op.op == SOP_FETCH || s7_op.op == SOP_STORE ||
                                        s7_op.op == SOP_SETKEY);
@@ -625,21 +636,33 @@ module ska_slice_pipeline
 
   // INCREMENTAL CHECK UPDATE
   // Only the bits of the changed key move the check bits, by their columns.
-  assign current_key = s8_keys[7*s8_index +: 7];
-  assign key_change  = current_key ^ s8_update_key;
+  always_comb begin
+    current_key = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (s8_index == 4'(k)) begin
+        current_key = s8_keys[7*k +: 7];
+      end
+    end
+  end
+
+  assign key_change = current_key ^ s8_update_key;
 
   always_comb begin
     check_change = '0;
-    for (int b = 0; b < 7; b++) begin
-      for (int j = 0; j < 8; j++) begin
-        check_change[j] = check_change[j] ^ (key_change[b] & DATA_MASKS[j][7*s8_index + b]);
+    for (int k = 0; k < 16; k++) begin
+      for (int b = 0; b < 7; b++) begin
+        for (int j = 0; j < 8; j++) begin
+          check_change[j] = check_change[j] ^
+                            (s8_index == 4'(k) && key_change[b] && DATA_MASKS[j][7*k + b]);
+        end
       end
     end
   end
 
   always_comb begin
-    keys                   = s8_keys;
-    keys[7*s8_index +: 7] = s8_update_key;
+    for (int k = 0; k < 16; k++) begin
+      keys[7*k +: 7] = (s8_index == 4'(k)) ? s8_update_key : s8_keys[7*k +: 7];
+    end
   end
 
   // WHOLE WORD ENCODE
