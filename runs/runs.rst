@@ -92,9 +92,10 @@ measured; global-route overflow is from the placer's routability estimate.
      - 26,356
      - 3,758
 
-Records:
+Records, in this folder:
 
-- ``slice_vt_order.rst``: threshold voltage order for synthesis
-- ``slice_sizing.rst``: IFT_ENTRIES from the first synthesis count
-- ``slice_cycle7.rst``: the cycle 7 path and the aligned registers
-- ``top_place.rst``: the top at placement
+- Slice: threshold voltage order
+- Slice: sizing the in-flight table
+- Slice: the cycle 7 path
+- Top: first placement
+- RTL as the synthesis front end reads it
