@@ -1474,30 +1474,33 @@ module ska_tb;
       data_count = '{1, 1, 0, 1};
       tag_bits = '{7, 32 + 22, 64 + 18, 96 + 28};
       tag_count = '{1, 1, 1, 0};
-      corrected = 0;
-      // one op writes the flipped word, a later op finds it
-      for (int k = 0; k < 4; k++) begin
-        set = 8'h10 + 8'(k);
-        x = new_frame(2'd1, set, 4);
-        sop(OP_FETCH, deny_key(x), x);
-        f = frame_in(line_of(x), 3);
-        y = f ^ 32'h1;
-        if (!key_fits(model.key_now(y), 3)) begin
-          y = f;
-          f = f ^ 32'h1;
+      // one op writes the flipped word, a later op finds it, in every slice
+      for (int s = 0; s < 4; s++) begin
+        clear_counters(s);
+        corrected = 0;
+        for (int k = 0; k < 4; k++) begin
+          set = (s == 1 ? 8'h10 : 8'hB0) + 8'(k);
+          x = new_frame(2'(s), set, 4);
+          sop(OP_FETCH, deny_key(x), x);
+          f = frame_in(line_of(x), 3);
+          y = f ^ 32'h1;
+          if (!key_fits(model.key_now(y), 3)) begin
+            y = f;
+            f = f ^ 32'h1;
+          end
+          arm_injection(s, 1, 1'b0, k == 3 ? 7 * y[3:0] + 4 : data_bits[k]);
+          sop(OP_SETKEY, ~model.key_now(f), f);
+          expect_disarmed(s, 1, 1'b0);
+          tick(10);
+          sop(OP_STORE, {4'd0, 3'(rng.next())}, y);
+          corrected += data_count[k];
+          expect_counters(s, 0, 0, corrected, 0);
+          expect_hit(OP_FETCH, access_key(y), y);
+          expect_hit(OP_FETCH, access_key(f), f);
         end
-        arm_injection(1, 1, 1'b0, k == 3 ? 7 * y[3:0] + 4 : data_bits[k]);
-        sop(OP_SETKEY, ~model.key_now(f), f);
-        expect_disarmed(1, 1, 1'b0);
-        tick(10);
-        sop(OP_STORE, {4'd0, 3'(rng.next())}, y);
-        corrected += data_count[k];
-        expect_counters(1, 0, 0, corrected, 0);
-        expect_hit(OP_FETCH, access_key(y), y);
-        expect_hit(OP_FETCH, access_key(f), f);
+        expect_counters(s, 0, 0, corrected, 0);
+        clear_counters(s);
       end
-      expect_counters(1, 0, 0, corrected, 0);
-      clear_counters(1);
       corrected = 0;
       for (int k = 0; k < 4; k++) begin
         set = 8'h18 + 8'(k);
@@ -1961,9 +1964,9 @@ module ska_tb;
   task automatic ring_reset_pulse(int ring_cycles);
     if (trace)
       $display("ring %0d: reset for %0d cycles", u_ring.cycle, ring_cycles);
-    u_ring.abort = 1;
     @(posedge ring_clk);
     #1.3 ring_rst_n = 1'b0;
+    u_ring.abort = 1;
     repeat (ring_cycles) @(posedge ring_clk);
     #0.9 ring_rst_n = 1'b1;
     while (u_ring.busy)
@@ -2048,6 +2051,24 @@ module ska_tb;
     bit [23:0] response;
     bit ok;
     bit [7:0] unmapped [5];
+    if ($test$plusargs("measure")) begin
+      start_run(32'h0);
+      for (int iv = 0; iv < 4; iv++) begin
+        longint st;
+        set_ctrl(1'b0, 1'b1);
+        core_reset();
+        wait_ready();
+        reg_set(0, 8'h01, 8'(iv));
+        set_ctrl(1'b1, 1'b1);
+        st = cycle;
+        for (int k = 0; k < 40; k++) begin
+          tick(500);
+          reg_read(0, 8'h03, value);
+          $display("interval %0d: %0d cycles, passes %0d", iv, cycle - st, value);
+        end
+      end
+      return;
+    end
     start_case("RG0", "power-on values of the top registers");
     power_on_reset();
     wait_init();
