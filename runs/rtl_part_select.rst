@@ -24,7 +24,9 @@ elaborated by Yosys (the mutant check's own read script, with ``bwmuxmap``
 before writing Verilog) then passed the ``latency``, ``misses``,
 ``workload`` and ``ecc`` runs.
 
-Every layout placed before this change (the runs up to ``top-first`` in the
-table) carries the faulty logic; their timing figures stand, their function
-does not. Gate-level simulation of the synthesised netlists has not been
+Every layout placed before this change (``slice-aligned-map`` and
+``top-first`` in the table) carries the faulty logic; their timing figures
+stand, their function does not. The slice placed again from the fixed RTL
+(``slice-key-mux``) at -4.4 ps with 30,259 cells, the mux costing 687 cells
+and nothing in slack. Gate-level simulation of the synthesised netlists has not been
 run yet, and is the check that would have caught this in synthesis.

@@ -81,6 +81,16 @@ measured; global-route overflow is from the placer's routability estimate.
      - not run
      - 29,572
      - 4,612
+   * - slice-key-mux
+     - slice
+     - detailed placement
+     - -4.4
+     - -0.007
+     - not run
+     - 0 (global route)
+     - not run
+     - 30,259
+     - 4,694
    * - top-first
      - top
      - detailed placement
@@ -91,6 +101,17 @@ measured; global-route overflow is from the placer's routability estimate.
      - not run
      - 26,356
      - 3,758
+   * - top-key-mux
+     - top
+     - detailed placement
+     - +3.7
+     - 0
+     - not run
+     - 0 (global route)
+     - not run
+     - 26,361
+     - 3,756
+
 
 Records, in this folder:
 

@@ -31,3 +31,8 @@ Open: the top's own logic clusters west of the spare banks, near the read
 queue pins, rather than above each slice as the plan places each slice's
 boundary registers. Timing at placement does not show it, but the spare and
 fill buses to the end slices will, once the clock tree and wires are real.
+
+The top was placed again from the RTL with the key mux fixed (run
+``top-key-mux``): 791.370 x 251.640 um, 26,361 cells, WNS +3.7 ps, again on
+``req_valid`` into the ``req_ready`` register, and 9.1% of the tracks used in
+global routing with no overflow. The SLVT share of the top is 21.4%.

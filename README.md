@@ -8,7 +8,7 @@ credit-based key-region port. It is built in ASAP7 for core_clk at 1.0 GHz at
 the slow corner, as a top `ska_top` with four copies of a hardened slice
 `ska_slice` (five 256x128 SRAM macros each) and two spare banks.
 
-![ska_top after placement](runs/ska_top_placed.png)
+![ska_top after placement: four slices in a row, the spare banks at the centre of the north strip](runs/ska_top_placed.png)
 
 The design is **not signed off**. Both levels are synthesised and placed at
 1.0 GHz; the clock trees, routing, GDS and the full sign-off run are not done
@@ -16,24 +16,25 @@ yet (see Open items).
 
 ## Targets and results
 
-Figures come from the runs named, on commit `0137fb8` for the bench and
-`6d7c512` for the layout.
+Figures come from commit `e1a90fc` (the RTL) and the runs named; the run
+records are in `runs/` under the titles given.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | bench `workload` |
 | key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | bench `latency`, `spare` |
-| slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -5.0 ps | `runs/slice_cycle7.rst` |
-| top setup slack at placement (slices by their views) | at least -50 ps | +28.0 ps | `runs/top_place.rst` |
-| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 29,572 placed | `runs/slice_sizing.rst` |
-| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 26,356 placed | `runs/top_place.rst` |
-| cells as placed, both levels (plan about 111,000) | | 144,644 | slice x 4 + top |
-| SLVT share per level | at most 28% | slice 31.0% | `make build/checks/levels/ska_slice/level.txt` |
+| slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
+| top setup slack at placement (slices by their views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
+| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 29,125 synthesised, 30,259 placed | `slice-key-mux` (record "Slice: sizing the in-flight table") |
+| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 26,361 placed | `top-key-mux` |
+| cells as placed, both levels (plan about 111,000) | | 147,397 | slice x 4 + top |
+| SLVT share per level | at most 28% | slice 30.8%, top 21.4% | `checks/level_views.tcl` on the placed levels |
 | core_clk skew across both levels | 100 ps | not measured | no clock tree yet |
 | core_clk insertion delay | 595 ps | not measured | no clock tree yet |
 | static IR drop per rail | slice 1.0%, top 2.0% | not measured | not routed |
-| read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` both levels |
+| read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
 | flat timing, four contexts | no negative slack | not run on routed views | `make check-flat-timing` |
+| mutants caught, all modules and control | 85% and 70% | top 22 of 30 and 14 of 20, slice 22 of 30 and 14 of 20 | `signoff run --only mutants` (pending) |
 
 ## Requirements
 
@@ -90,10 +91,17 @@ stage when the content of its inputs changes.
 - Clock trees, hold repair, routing, GDS and the full `signoff run` at both
   levels; skew, insertion delay, IR drop, DRC and LVS are therefore not
   measured.
-- The SLVT share of the slice is 31.0% against 28%, because synthesis names
-  SLVT first for the flops (`runs/slice_vt_order.rst`).
-- The slice is 23% over its cell estimate and the total as placed is about
-  145,000 cells against about 111,000 (`runs/slice_sizing.rst`).
+- The SLVT share of the slice is 30.8% against 28%, because synthesis names
+  SLVT first for the flops (record "Slice: threshold voltage order").
+- The slice is 26% over its cell estimate and the total as placed is about
+  147,000 cells against about 111,000 (record "Slice: sizing the in-flight
+  table").
+- The mutant check catches 22 of 30 mutants at each level, under the 26
+  needed; the survivors sit in logic that the bench exercises in one slice
+  copy only, or in counters, and are listed in `signoff/pending`.
+- No gate-level simulation has run yet; a front-end fault in the RTL as
+  synthesis reads it was found only by the mutant check's run with no mutant
+  on (record "RTL as the synthesis front end reads it").
 - The slice constraint file holds its first budgets (60% outside); it has not
   been rebudgeted from flat timing with extracted parasitics.
 - CI takes well over its 20-minute aim, mostly in building the bench twice
