@@ -1497,6 +1497,11 @@ module ska_tb;
           expect_counters(s, 0, 0, corrected, 0);
           expect_hit(OP_FETCH, access_key(y), y);
           expect_hit(OP_FETCH, access_key(f), f);
+          // the key that held the flipped bit must read back corrected too
+          if (k == 0) begin
+            z = {line_of(y), 4'd0};
+            expect_hit(OP_FETCH, access_key(z), z);
+          end
         end
         expect_counters(s, 0, 0, corrected, 0);
         clear_counters(s);
