@@ -76,6 +76,7 @@
       "+test=misses",
       "+test=order",
       "+test=ecc",
+      "+test=ecc_bits",
       "+test=spare",
       "+test=core_reset",
       "+test=ring_reset",

@@ -1,6 +1,33 @@
 include = "signoff/ska_top.limits.toml"
 design = "designs/ska_top.json"
 
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ska_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ska_top.shift.sdc"]
+
+# Ports that the locked budgets leave out: scan, clocks and the asynchronous
+# resets, with the budgets of the specification (Timing budgets).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

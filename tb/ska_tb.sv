@@ -450,19 +450,75 @@ module ska_tb;
   endfunction
 
   // REGISTER RING
-  task automatic reg_read(int node, bit [7:0] addr, output bit [7:0] value);
-    u_ring.read(node, addr, value);
-  endtask
+  // Ring accesses and directed ops each run in one server process, so that the
+  // simulator builds their bodies once rather than inlining them at every
+  // call; the tasks the cases call only hand over arguments and wait.
+  typedef struct {
+    bit       write;
+    int       node;
+    bit [7:0] addr;
+    bit [7:0] value;
+    bit       check;
+    bit [7:0] expected;
+    bit [7:0] mask;
+    string    what;
+  } ring_call_t;
 
-  task automatic reg_write(int node, bit [7:0] addr, bit [7:0] value, output bit [7:0] response);
-    if (node == 0 && addr == 8'h00)
+  ring_call_t ring_call;
+  bit [7:0]   ring_result = 8'h0;
+  int         ring_requested = 0;
+  int         ring_done = 0;
+  bit         ring_taken = 0;
+
+  initial forever begin
+    wait (ring_requested != ring_done);
+    if (ring_call.node == 0 && ring_call.addr == 8'h00 && ring_call.write)
       ctrl_pending = 1;
-    u_ring.write(node, addr, value, response);
-    if (node == 0 && addr == 8'h00) begin
-      ctrl = value[1:0];
+    if (ring_call.write)
+      u_ring.write(ring_call.node, ring_call.addr, ring_call.value, ring_result);
+    else
+      u_ring.read(ring_call.node, ring_call.addr, ring_result);
+    if (ring_call.node == 0 && ring_call.addr == 8'h00 && ring_call.write) begin
+      ctrl = ring_call.value[1:0];
       ctrl_pending = 0;
       ctrl_cycle = cycle;
     end
+    if (ring_call.check && (ring_result & ring_call.mask) != (ring_call.expected & ring_call.mask)) begin
+      if (ring_call.write)
+        fail($sformatf("write %02h to node %0d register %02h answered %02h, expected %02h",
+                       ring_call.value, ring_call.node, ring_call.addr, ring_result, ring_call.expected));
+      else
+        fail($sformatf("node %0d register %02h %s reads %02h, expected %02h (mask %02h)", ring_call.node,
+                       ring_call.addr, ring_call.what, ring_result, ring_call.expected, ring_call.mask));
+    end
+    ring_done++;
+  end
+
+  task automatic ring_access(bit write, int node, bit [7:0] addr, bit [7:0] value, bit check,
+                             bit [7:0] expected, bit [7:0] mask, string what, output bit [7:0] result);
+    while (ring_taken)
+      @(posedge ring_clk);
+    ring_taken = 1;
+    ring_call.write = write;
+    ring_call.node = node;
+    ring_call.addr = addr;
+    ring_call.value = value;
+    ring_call.check = check;
+    ring_call.expected = expected;
+    ring_call.mask = mask;
+    ring_call.what = what;
+    ring_requested++;
+    wait (ring_done == ring_requested);
+    result = ring_result;
+    ring_taken = 0;
+  endtask
+
+  task automatic reg_read(int node, bit [7:0] addr, output bit [7:0] value);
+    ring_access(0, node, addr, 8'h00, 0, 8'h00, 8'h00, "", value);
+  endtask
+
+  task automatic reg_write(int node, bit [7:0] addr, bit [7:0] value, output bit [7:0] response);
+    ring_access(1, node, addr, value, 0, 8'h00, 8'h00, "", response);
   endtask
 
   task automatic reg_set(int node, bit [7:0] addr, bit [7:0] value);
@@ -473,19 +529,13 @@ module ska_tb;
   task automatic expect_reg(int node, bit [7:0] addr, bit [7:0] expected, bit [7:0] mask = 8'hFF,
                             string what = "");
     bit [7:0] value;
-    reg_read(node, addr, value);
-    if ((value & mask) != (expected & mask))
-      fail($sformatf("node %0d register %02h %s reads %02h, expected %02h (mask %02h)",
-                     node, addr, what, value, expected, mask));
+    ring_access(0, node, addr, 8'h00, 1, expected, mask, what, value);
   endtask
 
   task automatic expect_write(int node, bit [7:0] addr, bit [7:0] value, bit [7:0] expected,
                               bit [7:0] mask = 8'hFF);
     bit [7:0] response;
-    reg_write(node, addr, value, response);
-    if ((response & mask) != (expected & mask))
-      fail($sformatf("write %02h to node %0d register %02h answered %02h, expected %02h",
-                     value, node, addr, response, expected));
+    ring_access(1, node, addr, value, 1, expected, mask, "", response);
   endtask
 
   task automatic set_base(bit [31:0] base);
@@ -656,8 +706,8 @@ module ska_tb;
 
   // One op with nothing else in flight; the shadow predicts its commands.
   // uncorr marks an op whose data word is expected uncorrectable.
-  task automatic serial(bit [2:0] op, bit [6:0] key, frame_t f, int pre_gap = 0, bit uncorr = 0,
-                        output prediction_t p);
+  task automatic serial_body(bit [2:0] op, bit [6:0] key, frame_t f, int pre_gap, bit uncorr,
+                             output prediction_t p);
     outcome_t o;
     int id;
     bit force2;
@@ -689,6 +739,43 @@ module ska_tb;
     check_commands(p, what);
     if (p.kind == PR_HIT && p.exact && uncontended() && answered_at.exists(id))
       check_hit_latency(slice_of(f), accepted_at[id], latency_of[id], op);
+  endtask
+
+  typedef struct {
+    bit [2:0] op;
+    bit [6:0] key;
+    frame_t   f;
+    int       pre_gap;
+    bit       uncorr;
+  } serial_call_t;
+
+  serial_call_t serial_call;
+  prediction_t  serial_result;
+  int           serial_requested = 0;
+  int           serial_done = 0;
+  bit           serial_taken = 0;
+
+  initial forever begin
+    wait (serial_requested != serial_done);
+    serial_body(serial_call.op, serial_call.key, serial_call.f, serial_call.pre_gap, serial_call.uncorr,
+                serial_result);
+    serial_done++;
+  end
+
+  task automatic serial(bit [2:0] op, bit [6:0] key, frame_t f, int pre_gap = 0, bit uncorr = 0,
+                        output prediction_t p);
+    while (serial_taken)
+      @(posedge core_clk);
+    serial_taken = 1;
+    serial_call.op = op;
+    serial_call.key = key;
+    serial_call.f = f;
+    serial_call.pre_gap = pre_gap;
+    serial_call.uncorr = uncorr;
+    serial_requested++;
+    wait (serial_done == serial_requested);
+    p = serial_result;
+    serial_taken = 0;
   endtask
 
   task automatic sop(bit [2:0] op, bit [6:0] key, frame_t f, int pre_gap = 0);
@@ -1039,6 +1126,7 @@ module ska_tb;
       id0 = send(n == 5 ? OP_SETKEY : OP_FETCH, access_key(f), f);
       id1 = send(OP_STORE, access_key(f1), f1, g1);
       id2 = send(n == 6 ? OP_SETKEY : OP_FETCH, access_key(f2), f2, g2);
+      void'(send(3'(4 + n % 4), 7'(rng.next()), n % 2 == 0 ? f2 : f, 1));
       drain();
       tick(20);
       if (accepted_at[id1] - accepted_at[id0] != g1 + 1 || accepted_at[id2] - accepted_at[id1] != g2 + 1)
@@ -1146,51 +1234,202 @@ module ska_tb;
       expect_hit(OP_FETCH, access_key(v), v);
     end
 
-    start_case("R7", "64 outstanding misses to one slice");
-    u_dram.hold_all = 1;
-    ids.delete();
+    start_case("R4b", "evict a dirty line V, fetch V and miss again in its set, in every slice");
+    core_reset();
+    wait_ready();
+    // Another line's requests wait behind a held fill, so the park slots that
+    // the write-back entry of V takes are not the lowest ones.
     for (int n = 0; n < 64; n++) begin
-      f = new_frame(2'd1, 8'h80 + 8'(n));
-      ids.push_back(send(OP_FETCH, access_key(f), f));
+      frame_t b;
+      frame_t held;
+      int id2;
+      int held0;
+      int held1;
+      int sl;
+      sl = n % 4;
+      set = 8'h58 + 8'(n / 4);
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = new_frame(2'(sl), set, 1);
+        sop(OP_FETCH, deny_key(lines[w]), lines[w]);
+      end
+      p = shadow.victim(2'(sl), set);
+      v = lines[p];
+      sop(OP_SETKEY, ~model.key_now(v), v);
+      v_keys = model.line_keys(line_of(v));
+      a = new_frame(2'(sl), set);
+      b = new_frame(2'(sl), set);
+      held = new_frame(2'(sl), 8'hF0 + 8'(n / 4));
+      u_dram.held_lines[line_of(held)] = 1;
+      held0 = send(OP_FETCH, access_key(held), held);
+      held1 = send(OP_STORE, access_key(held), frame_in(line_of(held)), 2);
+      tick(40);
+      u_dram.log_q.delete();
+      id0 = send(OP_FETCH, access_key(a), a);
+      id1 = send(n % 8 < 4 ? OP_STORE : OP_FETCH, access_key(v), frame_in(line_of(v)), n / 4);
+      id2 = send(OP_FETCH, access_key(b), b, 1 + n % 3);
+      wait_answered(id0);
+      wait_answered(id1);
+      wait_answered(id2);
+      tick(20);
+      if (u_dram.count(1, line_of(v)) != 1 || u_dram.count(0, line_of(v)) != 1 ||
+          u_dram.count(0, line_of(a)) != 1 || u_dram.count(0, line_of(b)) != 1 || u_dram.log_q.size() != 4)
+        fail($sformatf("commands: %0d write-backs and %0d fills of V, %0d and %0d fills of the misses, %0d in all",
+                       u_dram.count(1, line_of(v)), u_dram.count(0, line_of(v)), u_dram.count(0, line_of(a)),
+                       u_dram.count(0, line_of(b)), u_dram.log_q.size()));
+      else begin
+        if (u_dram.position(1, line_of(v)) > u_dram.position(0, line_of(v)))
+          fail("V was filled again before its write-back was issued");
+        if (u_dram.log_q[u_dram.position(1, line_of(v))].data != v_keys)
+          fail("the write-back of V does not hold its keys");
+      end
+      u_dram.held_lines.delete(line_of(held));
+      drain();
+      // V and the second miss may take each other's way, but the lines held
+      // in the set and the pointer come out the same either way
+      ids = '{held0, held1, id0, id1, id2};
+      shadow_replay(ids);
+      expect_hit(OP_FETCH, access_key(a), a);
+      expect_hit(OP_FETCH, access_key(v), v);
+      expect_hit(OP_FETCH, access_key(b), b);
+      expect_hit(OP_FETCH, access_key(held), held);
     end
-    tick(600);
-    if (model.outstanding + send_q.size() + int'(presenting) + int'(have_next) != 64)
-      fail("bench: requests lost");
-    $display("R7: %0d accepted, %0d fills issued while held", model.outstanding, u_dram.fills_issued);
-    expect_reg(2, 8'h08, 8'(ska_pkg::REQ_CREDITS), 8'hFF, "IFT_USED with the slice's request credits used up");
-    expect_reg(0, 8'h0B, 8'(u_dram.held()), 8'hFF, "DRAM_CREDITS with fills held");
-    u_dram.hold_all = 0;
+
+    start_case("R3c", "a waiting miss wakes, refills a way and keeps it reserved, in every slice");
+    for (int s = 0; s < 4; s++) begin
+      frame_t m [6];
+      set = 8'h38 + 8'(s);
+      for (int k = 0; k < 6; k++)
+        m[k] = new_frame(2'(s), set, 3);
+      for (int k = 1; k < 5; k++)
+        u_dram.held_lines[line_of(m[k])] = 1;
+      for (int k = 0; k < 5; k++)
+        void'(send(OP_STORE, {4'd0, 3'(rng.next())}, m[k]));
+      tick(150);
+      void'(send(OP_STORE, {4'd0, 3'(rng.next())}, m[5]));
+      tick(150);
+      for (int k = 1; k < 5; k++)
+        u_dram.held_lines.delete(line_of(m[k]));
+      drain();
+      for (int k = 0; k < 6; k++)
+        void'(send(OP_FETCH, access_key(m[k]), m[k]));
+      drain();
+    end
+    shadow.lose_track();
+    core_reset();
+    wait_ready();
+
+    start_case("R7", "64 outstanding misses to each slice in turn");
+    for (int s = 0; s < 4; s++) begin
+      u_dram.hold_all = 1;
+      ids.delete();
+      for (int n = 0; n < 64; n++) begin
+        if (n < 16)
+          f = new_frame(2'(s), 8'h80 + 8'(n));
+        else
+          f = frame_in(line_of(sent[ids[n % 16]].f));
+        ids.push_back(send(n < 16 ? OP_FETCH : 3'(rng.range(0, 2)), n < 16 ? access_key(f) : 7'(rng.next()), f));
+      end
+      tick(600);
+      if (model.outstanding + send_q.size() + int'(presenting) + int'(have_next) != 64)
+        fail("bench: requests lost");
+      expect_reg(s + 1, 8'h08, 8'(ska_pkg::REQ_CREDITS), 8'hFF, "IFT_USED with the slice's request credits used up");
+      expect_reg(0, 8'h0B, 8'(u_dram.held()), 8'hFF, "DRAM_CREDITS with fills held");
+      u_dram.fill_min = 30;
+      u_dram.fill_max = 90;
+      u_dram.hold_all = 0;
+      drain();
+      u_dram.fill_min = 4;
+      u_dram.fill_max = 24;
+      shadow_replay(ids);
+      foreach (ids[i])
+        if (i % 8 == s)
+          expect_hit(OP_FETCH, access_key(sent[ids[i]].f), sent[ids[i]].f);
+    end
+
+    start_case("R7c", "requests parked behind many fills returned out of order, in every slice");
+    u_dram.fill_min = 20;
+    u_dram.fill_max = 120;
+    ids.delete();
+    begin
+      frame_t heads [4][12];
+      int order [48];
+      for (int s = 0; s < 4; s++)
+        for (int l = 0; l < 12; l++)
+          heads[s][l] = new_frame(2'(s), 8'hA0 + 8'(l));
+      for (int i = 0; i < 48; i++)
+        order[i] = i % 12;
+      for (int i = 47; i > 0; i--) begin
+        int j;
+        int x;
+        j = rng.range(0, i);
+        x = order[i];
+        order[i] = order[j];
+        order[j] = x;
+      end
+      for (int i = 0; i < 48; i++)
+        for (int s = 0; s < 4; s++) begin
+          bit [2:0] op;
+          f = frame_in(line_of(heads[s][order[(i + 5 * s) % 48]]));
+          op = rng.chance(10) ? 3'(rng.range(4, 7)) : 3'(rng.range(0, 2));
+          ids.push_back(send(op, op == OP_SETKEY || op > OP_RANGE ? 7'(rng.next()) : access_key(f), f));
+        end
+    end
     drain();
     shadow_replay(ids);
-    foreach (ids[i])
-      if (i % 8 == 0)
-        expect_hit(OP_FETCH, access_key(sent[ids[i]].f), sent[ids[i]].f);
+    u_dram.fill_min = 4;
+    u_dram.fill_max = 24;
+    for (int s = 0; s < 4; s++)
+      expect_reg(s + 1, 8'h08, 8'h00, 8'hFF, "IFT_USED after the parked requests");
 
-    start_case("R7b", "misses with dirty victims pile up while credits are withheld");
+    start_case("R7d", "every park slot taken by requests and line sets behind held fills, in every slice");
+    for (int s = 0; s < 4; s++) begin
+      bit [23:0] mb;
+      int id_r;
+      mb = 24'(rng.next());
+      for (int j = 0; j < 4; j++)
+        u_dram.held_lines[{mb, 4'(4 * j + s)}] = 1;
+      for (int j = 0; j < 4; j++)
+        for (int k = 0; k < 2; k++) begin
+          f = {mb, 4'(4 * j + s), 4'(rng.next())};
+          void'(send(k == 0 ? OP_FETCH : OP_STORE, access_key(f), f));
+        end
+      id_r = send(OP_RANGE, 7'(rng.next()), {mb, 8'(rng.next())});
+      tick(300);
+      if (answered_at.exists(id_r))
+        fail("a range set was answered while its lines waited behind held fills");
+      for (int j = 0; j < 4; j++)
+        u_dram.held_lines.delete({mb, 4'(4 * j + s)});
+      drain();
+    end
+    shadow.lose_track();
+
+    start_case("R7b", "misses with dirty victims and a range set pile up while credits are withheld");
     ids.delete();
-    for (int n = 0; n < 6; n++)
-      for (int w = 0; w < 4; w++) begin
-        f = new_frame(2'd2, 8'h90 + 8'(n), 3);
-        ids.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, f));
-      end
+    for (int s = 0; s < 4; s++)
+      for (int n = 0; n < 6; n++)
+        for (int w = 0; w < 4; w++) begin
+          f = new_frame(2'(s), 8'h90 + 8'(n), 3);
+          ids.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, f));
+        end
     drain();
-    shadow.exact[2] = 0;
+    shadow.lose_track();
     tick(50);
     u_dram.withhold = 1;
     for (int n = 0; n < 6; n++)
-      for (int k = 0; k < 2; k++) begin
-        f = new_frame(2'd2, 8'h90 + 8'(n));
-        void'(send(OP_FETCH, access_key(f), f));
-      end
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < 2; k++) begin
+          f = new_frame(2'(s), 8'h90 + 8'(n));
+          void'(send(OP_FETCH, access_key(f), f));
+        end
+    void'(send(OP_RANGE, 7'(rng.next()), {18'(rng.next()), 6'h24, 8'(rng.next())}));
     tick(800);
     expect_reg(0, 8'h0B, 8'h00, 8'hFF, "DRAM_CREDITS with credits withheld");
     if (model.outstanding == 0)
       fail("bench: nothing piled up behind the withheld credits");
-    $display("R7b: %0d misses waiting, %0d write-backs issued", model.outstanding, u_dram.writes_issued);
-    u_dram.withhold = 0;
-    drain();
+    $display("R7b: %0d requests waiting, %0d write-backs issued", model.outstanding, u_dram.writes_issued);
     foreach (ids[i])
       void'(send(OP_FETCH, access_key(sent[ids[i]].f), sent[ids[i]].f));
+    u_dram.withhold = 0;
     drain();
     tick(100);
     for (int s = 0; s < 4; s++)
@@ -1355,7 +1594,7 @@ module ska_tb;
       sop(OP_FETCH, access_key(resident[i]), resident[i]);
 
     start_case("R2b", "a fill to one way and a hit to another way of the same set within six cycles");
-    for (int d = 0; d < 16; d++) begin
+    for (int d = 0; d < 32; d++) begin
       frame_t b0;
       frame_t b1;
       frame_t a;
@@ -1369,9 +1608,9 @@ module ska_tb;
       id_a = send(OP_FETCH, {4'd0, 3'(rng.next())}, a);
       tick(40);
       u_dram.held_lines.delete(line_of(a));
-      tick(d / 2);
-      id_b = send(d % 2 == 0 ? OP_SETKEY : OP_STORE, d % 2 == 0 ? 7'(rng.next()) : {4'd0, 3'(rng.next())},
-                  frame_in(line_of(d % 4 < 2 ? b0 : b1)), d % 2);
+      tick(d / 4);
+      id_b = send(d % 8 < 4 ? OP_SETKEY : OP_STORE, d % 8 < 4 ? 7'(rng.next()) : {4'd0, 3'(rng.next())},
+                  frame_in(line_of(d % 16 < 8 ? b0 : b1)), (d / 2) % 2);
       drain();
       ids = '{id_a, id_b};
       shadow_replay(ids);
@@ -1382,6 +1621,26 @@ module ska_tb;
       sop(OP_FETCH, access_key(b0), frame_in(line_of(b0)));
       sop(OP_FETCH, access_key(b1), frame_in(line_of(b1)));
       sop(OP_FETCH, access_key(a), frame_in(line_of(a)));
+    end
+
+    start_case("R2c", "a set key offered as a fill is written waits and keeps its key, in every slice");
+    for (int d = 0; d < 48; d++) begin
+      frame_t a;
+      frame_t b;
+      int id_k;
+      b = new_frame(2'(d), 8'h20 + 8'(d / 4), 1);
+      sop(OP_FETCH, deny_key(b), b);
+      a = new_frame(2'(d), 8'h50 + 8'(d / 4));
+      u_dram.held_lines[line_of(a)] = 1;
+      id_a = send(OP_FETCH, access_key(a), a);
+      tick(30);
+      u_dram.held_lines.delete(line_of(a));
+      tick(d / 4);
+      id_k = send(OP_SETKEY, 7'(rng.next()), frame_in(line_of(b)));
+      drain();
+      ids = '{id_a, id_k};
+      shadow_replay(ids);
+      expect_hit(OP_FETCH, access_key(b), b);
     end
     print_latency_figure();
   endtask
@@ -1438,7 +1697,7 @@ module ska_tb;
       outcome_t o;
       bit [6:0] key;
       key = {4'd0, 3'(rng.next())};
-      while (cycle < start + 16 * (8 + 2 * i) - 45 + 4 * i)
+      while (cycle < start + 32 * (8 + 2 * i) - 50 + 4 * i)
         @(posedge core_clk);
       o = model.peek(OP_STORE, key, race[i]);
       p = shadow.access(race[i], o, model);
@@ -1465,21 +1724,18 @@ module ska_tb;
 
     start_case("E2", "single-bit errors in data and tag words are corrected and counted");
     begin
-      int data_bits [4];
-      int data_count [4];
-      int tag_bits [4];
-      int tag_count [4];
+      // -1 stands for the bit of the key that the reading store accesses
+      int data_bits [14];
+      int tag_bits [10];
       int corrected;
-      data_bits = '{3, 112 + 3, 125, 63};
-      data_count = '{1, 1, 0, 1};
-      tag_bits = '{7, 32 + 22, 64 + 18, 96 + 28};
-      tag_count = '{1, 1, 1, 0};
+      data_bits = '{3, 112, 113, 114, 115, 116, 117, 118, 119, 125, -1, 63, 111, 56};
+      tag_bits = '{7, 32 + 22, 64 + 18, 96 + 28, 20, 32 + 25, 64 + 19, 96 + 0, 96 + 17, 64 + 23};
       // one op writes the flipped word, a later op finds it, in every slice
       for (int s = 0; s < 4; s++) begin
         clear_counters(s);
         corrected = 0;
-        for (int k = 0; k < 4; k++) begin
-          set = (s == 1 ? 8'h10 : 8'hB0) + 8'(k);
+        for (int k = 0; k < 14; k++) begin
+          set = (s == 1 ? 8'h40 : 8'hB0) + 8'(k);
           x = new_frame(2'(s), set, 4);
           sop(OP_FETCH, deny_key(x), x);
           f = frame_in(line_of(x), 3);
@@ -1488,45 +1744,47 @@ module ska_tb;
             y = f;
             f = f ^ 32'h1;
           end
-          arm_injection(s, 1, 1'b0, k == 3 ? 7 * y[3:0] + 4 : data_bits[k]);
+          arm_injection(s, 1, 1'b0, data_bits[k] < 0 ? 7 * y[3:0] + 4 : data_bits[k]);
           sop(OP_SETKEY, ~model.key_now(f), f);
           expect_disarmed(s, 1, 1'b0);
           tick(10);
           sop(OP_STORE, {4'd0, 3'(rng.next())}, y);
-          corrected += data_count[k];
-          expect_counters(s, 0, 0, corrected, 0);
+          corrected += data_bits[k] == 125 ? 0 : 1;
+          expect_reg(s + 1, 8'h02, 8'(corrected), 8'hFF, "DATA_CORR");
           expect_hit(OP_FETCH, access_key(y), y);
           expect_hit(OP_FETCH, access_key(f), f);
           // the key that held the flipped bit must read back corrected too
-          if (k == 0) begin
-            z = {line_of(y), 4'd0};
+          if (data_bits[k] >= 0 && data_bits[k] < 112) begin
+            z = {line_of(y), 4'(data_bits[k] / 7)};
             expect_hit(OP_FETCH, access_key(z), z);
           end
         end
         expect_counters(s, 0, 0, corrected, 0);
         clear_counters(s);
-      end
-      corrected = 0;
-      for (int k = 0; k < 4; k++) begin
-        set = 8'h18 + 8'(k);
-        for (int w = 0; w < 4; w++) begin
-          lines[w] = new_frame(2'd1, set, 4);
-          sop(OP_FETCH, deny_key(lines[w]), lines[w]);
+        corrected = 0;
+        for (int k = 0; k < 10; k++) begin
+          int field;
+          field = tag_bits[k] / 32;
+          set = 8'hC0 + 8'(k);
+          for (int w = 0; w < 4; w++) begin
+            lines[w] = new_frame(2'(s), set, 4);
+            sop(OP_FETCH, deny_key(lines[w]), lines[w]);
+          end
+          arm_injection(s, 0, 1'b0, tag_bits[k]);
+          sop(OP_STORE, {4'd0, 3'(rng.next())}, lines[2]);
+          expect_disarmed(s, 0, 1'b0);
+          tick(10);
+          sop(OP_STORE, {4'd0, 3'(rng.next())}, lines[field == 2 ? 1 : field]);
+          corrected += tag_bits[k] % 32 >= 26 ? 0 : 1;
+          expect_reg(s + 1, 8'h00, 8'(corrected), 8'hFF, "TAG_CORR");
+          for (int w = 0; w < 4; w++)
+            expect_hit(OP_FETCH, access_key(lines[w]), lines[w]);
         end
-        arm_injection(1, 0, 1'b0, tag_bits[k]);
-        sop(OP_STORE, {4'd0, 3'(rng.next())}, lines[2]);
-        expect_disarmed(1, 0, 1'b0);
-        tick(10);
-        sop(OP_STORE, {4'd0, 3'(rng.next())}, lines[k == 2 ? 1 : k]);
-        corrected += tag_count[k];
-        expect_counters(1, corrected, 0, 0, 0);
-        for (int w = 0; w < 4; w++)
-          expect_hit(OP_FETCH, access_key(lines[w]), lines[w]);
+        expect_counters(s, corrected, 0, 0, 0);
+        clear_counters(s);
+        expect_counters(s, 0, 0, 0, 0);
       end
-      expect_counters(1, corrected, 0, 0, 0);
     end
-    clear_counters(1);
-    expect_counters(1, 0, 0, 0, 0);
 
     start_case("E3", "a double-bit error in a clean line answers status 2 and drops the line");
     set = 8'h20;
@@ -1643,6 +1901,160 @@ module ska_tb;
     sop(OP_FETCH, access_key(n), n);
     sop(OP_FETCH, access_key(x), x);
     expect_counters(3, 0, 0, 0, 0);
+
+    start_case("E9", "error counters saturate at 255 and clear on a write");
+    begin
+      frame_t a [4];
+      frame_t b [4];
+      frame_t c [4];
+      for (int s = 0; s < 4; s++) begin
+        set = 8'hD0 + 8'(s);
+        a[s] = new_frame(2'(s), set, 4);
+        sop(OP_FETCH, deny_key(a[s]), a[s]);
+        b[s] = new_frame(2'(s), set, 4);
+        sop(OP_FETCH, deny_key(b[s]), b[s]);
+        c[s] = new_frame(2'(s), set, 4);
+        sop(OP_FETCH, deny_key(c[s]), c[s]);
+        // a set key to another frame of b leaves a flipped bit in b's data word,
+        // then a store to a leaves one in b's tag field
+        arm_injection(s, shadow.lookup(b[s]) + 1, 1'b0, 7 * b[s][3:0] + 5);
+        sop(OP_SETKEY, ~model.key_now(b[s] ^ 32'h1), b[s] ^ 32'h1);
+        arm_injection(s, 0, 1'b0, 32 * shadow.lookup(b[s]) + 9);
+        sop(OP_STORE, {4'd0, 3'(rng.next())}, a[s]);
+        expect_disarmed(s, 0, 1'b0);
+      end
+      // a denied fetch reads both words and writes neither, so every one counts
+      for (int k = 0; k < 300; k++)
+        for (int s = 0; s < 4; s++)
+          void'(send(OP_FETCH, deny_key(b[s]), b[s]));
+      drain();
+      for (int s = 0; s < 4; s++) begin
+        expect_counters(s, 255, 0, 255, 0);
+        clear_counters(s);
+        expect_counters(s, 0, 0, 0, 0);
+        arm_injection(s, 0, 1'b1, 96 + 1, 96 + 4);
+        sop(OP_STORE, {4'd0, 3'(rng.next())}, c[s]);
+        expect_disarmed(s, 0, 1'b1);
+        shadow.mark_bad(2'(s), 8'hD0 + 8'(s), 3);
+      end
+      for (int k = 0; k < 300; k++)
+        for (int s = 0; s < 4; s++)
+          void'(send(OP_FETCH, deny_key(b[s]), b[s]));
+      drain();
+      for (int s = 0; s < 4; s++) begin
+        expect_counters(s, 1, 255, 255, 0);
+        clear_counters(s);
+        expect_counters(s, 0, 0, 0, 0);
+      end
+    end
+    print_latency_figure();
+  endtask
+
+  // ECC BIT SWEEP
+  task automatic run_ecc_bits();
+    frame_t x;
+    frame_t f;
+    frame_t z;
+    frame_t lines [4];
+    int ids [$];
+    start_case("B0", "setup");
+    start_run(32'h6A09_E667);
+    u_dram.fill_min = 4;
+    u_dram.fill_max = 16;
+
+    // The reader is a denied store, which answers the key it read and writes
+    // nothing, so an uncorrected bit shows in its answer or as a fill.
+    start_case("B1", "a single-bit error at every bit of a data word, in every slice");
+    for (int s = 0; s < 4; s++) begin
+      x = new_frame(2'(s), 8'hE0, 4);
+      sop(OP_FETCH, deny_key(x), x);
+      for (int b = 0; b < 120; b++) begin
+        int k;
+        k = b < 112 ? b / 7 : b - 112;
+        z = {line_of(x), 4'(k)};
+        f = {line_of(x), 4'(k + 8)};
+        arm_injection(s, 1, 1'b0, b);
+        void'(send(OP_SETKEY, ~model.key_now(f), f));
+        void'(send(OP_STORE, deny_key(z), z, 12));
+        drain();
+      end
+      expect_reg(s + 1, 8'h03, 8'h00, 8'hFF, "DATA_UNCORR after single-bit errors");
+      expect_reg(s + 1, 8'h01, 8'h00, 8'hFF, "TAG_UNCORR after single-bit errors");
+      clear_counters(s);
+    end
+
+    start_case("B2", "a single-bit error at every bit of every tag field, in every slice");
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = new_frame(2'(s), 8'hE1, 4);
+        sop(OP_FETCH, deny_key(lines[w]), lines[w]);
+      end
+      u_dram.log_q.delete();
+      ids.delete();
+      for (int b = 0; b < 104; b++) begin
+        int w;
+        w = b / 26;
+        arm_injection(s, 0, 1'b0, 32 * w + b % 26);
+        f = frame_in(line_of(lines[(w + 1) % 4]));
+        ids.push_back(send(OP_SETKEY, ~model.key_now(f), f));
+        z = frame_in(line_of(lines[w]));
+        void'(send(OP_STORE, deny_key(z), z, 12));
+        drain();
+      end
+      tick(20);
+      if (u_dram.log_q.size() != 0)
+        fail($sformatf("%0d key region commands while tag fields with single-bit errors were read",
+                       u_dram.log_q.size()));
+      expect_reg(s + 1, 8'h01, 8'h00, 8'hFF, "TAG_UNCORR after single-bit errors");
+      expect_reg(s + 1, 8'h03, 8'h00, 8'hFF, "DATA_UNCORR after single-bit errors");
+      clear_counters(s);
+      shadow_replay(ids);
+      flush_set(2'(s), 8'hE1);
+      for (int w = 0; w < 4; w++)
+        sop(OP_FETCH, access_key(lines[w]), frame_in(line_of(lines[w])));
+    end
+
+    // A line set writes its whole line without reading it, so the scrub is
+    // the first op to find the flipped pair of bits.
+    start_case("B3", "scrub marks bad a dirty line whose data word is uncorrectable, in every slice");
+    begin
+      bit [23:0] mb;
+      frame_t hit;
+      mb = {18'(rng.next()), 6'h3E};
+      for (int s = 0; s < 4; s++) begin
+        for (int j = 1; j < 4; j++) begin
+          f = new_frame(2'(s), 8'hF8 + 8'(j), 1);
+          sop(OP_FETCH, deny_key(f), f);
+        end
+        arm_injection(s, 1, 1'b1, 7 * s + 2, 7 * s + 66);
+      end
+      serial_range(7'(rng.next()), {mb, 8'(rng.next())});
+      for (int s = 0; s < 4; s++) begin
+        expect_disarmed(s, 1, 1'b1);
+        clear_counters(s);
+      end
+      set_ctrl(1'b1, 1'b1);
+      wait_scrub_passes(1);
+      set_ctrl(1'b0, 1'b1);
+      // scrub ops of the other ways of the set also read the bad field
+      for (int s = 0; s < 4; s++) begin
+        line_t bad;
+        bit [7:0] tag_uncorr;
+        bad = {mb, 4'(s)};
+        expect_reg(s + 1, 8'h03, 8'h01, 8'hFF, "DATA_UNCORR after the scrub pass");
+        reg_read(s + 1, 8'h01, tag_uncorr);
+        if (tag_uncorr > 3)
+          fail($sformatf("slice %0d TAG_UNCORR is %0d after one scrub pass over one bad field", s, tag_uncorr));
+        model.lose_line(bad);
+        shadow.mark_bad(2'(s), 8'hF8, 0);
+        f = frame_in(bad);
+        sop(OP_FETCH, access_key(f), f);
+        expect_reg(s + 1, 8'h03, 8'h01, 8'hFF, "DATA_UNCORR after a request to the bad line");
+        expect_reg(s + 1, 8'h01, tag_uncorr + 8'd1, 8'hFF, "TAG_UNCORR after a request to the bad line");
+        hit = frame_in({mb, 4'(4 + s)});
+        expect_hit(OP_FETCH, access_key(hit), hit);
+      end
+    end
     print_latency_figure();
   endtask
 
@@ -1814,6 +2226,25 @@ module ska_tb;
       expect_hit(OP_FETCH, access_key(a), a);
       expect_counters(1, 1, 0, 0, 0);
     end
+
+    start_case("SP5", "a core reset sweeps both spares, which stay mapped");
+    begin
+      frame_t held [$];
+      for (int i = 0; i < 8; i++) begin
+        held.push_back(frame_in(line_of(way2[i * 31])));
+        f = new_frame(2'd1, 8'h70 + 8'(i), 3);
+        sop(OP_STORE, {4'd0, 3'(rng.next())}, f);
+        held.push_back(f);
+      end
+      core_reset();
+      wait_ready();
+      expect_reg(0, 8'h09, 8'hA3, 8'hFF, "SPARE0 after a core reset");
+      expect_reg(0, 8'h0A, 8'h90, 8'hFF, "SPARE1 after a core reset");
+      foreach (held[i])
+        sop(OP_FETCH, access_key(held[i]), held[i]);
+      foreach (held[i])
+        expect_hit(OP_STORE, access_key(held[i]), held[i]);
+    end
   endtask
 
   // CORE RESET
@@ -1962,6 +2393,18 @@ module ska_tb;
     for (int w = 0; w < 4; w++)
       expect_hit(OP_STORE, access_key(kept[w]), kept[w]);
     flush_set(2'd0, 8'h99);
+
+    start_case("R6e", "a core reset sweeps the macro held in a spare");
+    for (int w = 0; w < 4; w++) begin
+      kept[w] = new_frame(2'd0, 8'h9A, 3);
+      sop(OP_STORE, {4'd0, 3'(rng.next())}, kept[w]);
+    end
+    core_reset();
+    wait_ready();
+    for (int w = 0; w < 4; w++)
+      sop(OP_FETCH, access_key(kept[w]), kept[w]);
+    for (int w = 0; w < 4; w++)
+      expect_hit(OP_FETCH, access_key(kept[w]), frame_in(line_of(kept[w])));
     print_latency_figure();
   endtask
 
@@ -2056,24 +2499,6 @@ module ska_tb;
     bit [23:0] response;
     bit ok;
     bit [7:0] unmapped [5];
-    if ($test$plusargs("measure")) begin
-      start_run(32'h0);
-      for (int iv = 0; iv < 4; iv++) begin
-        longint st;
-        set_ctrl(1'b0, 1'b1);
-        core_reset();
-        wait_ready();
-        reg_set(0, 8'h01, 8'(iv));
-        set_ctrl(1'b1, 1'b1);
-        st = cycle;
-        for (int k = 0; k < 40; k++) begin
-          tick(500);
-          reg_read(0, 8'h03, value);
-          $display("interval %0d: %0d cycles, passes %0d", iv, cycle - st, value);
-        end
-      end
-      return;
-    end
     start_case("RG0", "power-on values of the top registers");
     power_on_reset();
     wait_init();
@@ -2374,6 +2799,36 @@ module ska_tb;
       f = new_frame(2'd0, 8'(rng.next()));
       sop(OP_SETKEY, 7'(rng.next()), f);
     end
+
+    start_case("PO4", "a core reset sweeps a tag macro held in a spare");
+    for (int round = 0; round < 2; round++) begin
+      frame_t held [$];
+      if (round == 1) begin
+        power_on_reset();
+        wait_init();
+        set_ctrl(1'b0, 1'b1);
+        wait_ready();
+        expect_write(0, 8'h08, 8'hA0, 8'h20, 8'h7F);
+        copy_running = 1;
+        poll_reg(0, 8'h09, 8'hA0, 8'hFF, 20000, "SPARE0 after the copy of slice 2's tag macro");
+        expect_write(0, 8'h08, 8'hF0, 8'h70, 8'h7F);
+        poll_reg(0, 8'h0A, 8'hB0, 8'hFF, 20000, "SPARE1 after the copy of slice 3's tag macro");
+        copy_running = 0;
+      end
+      for (int s = 0; s < 4; s++)
+        if (round == 0 ? s == 0 : s >= 2)
+          for (int i = 0; i < 6; i++) begin
+            f = new_frame(2'(s), 8'h30 + 8'(i), 3);
+            sop(OP_STORE, {4'd0, 3'(rng.next())}, f);
+            held.push_back(f);
+          end
+      core_reset();
+      wait_ready();
+      foreach (held[i])
+        sop(OP_FETCH, access_key(held[i]), held[i]);
+      foreach (held[i])
+        expect_hit(OP_STORE, access_key(held[i]), held[i]);
+    end
     print_latency_figure();
   endtask
 
@@ -2393,6 +2848,7 @@ module ska_tb;
       "misses":     run_misses();
       "order":      run_order();
       "ecc":        run_ecc();
+      "ecc_bits":   run_ecc_bits();
       "spare":      run_spare();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
