@@ -346,8 +346,15 @@ Clock and power
 ---------------
 
 core_clk enters at the north centre and runs as an H-tree whose four leaves are
-the slices' clock pins, so all four contexts see the same trunk delay. The
-top's own registers are balanced to the slices' insertion delay. Targets
+the slices' clock pins, so all four contexts see the same trunk delay. An
+entry buffer stands at the port, the root at the centre of the four slice
+clock pins in the band above the slices, one buffer between each pair and one
+above each pin. The top's own registers hang on a tap beside the root, and a
+chain of buffers ahead of the tap balances their mean arrival to that of the
+slices' registers (the slice pin's arrival plus the slice's own mean insertion
+delay, which its routed view reports). Inside the slice the SRAM clock pins
+are taken off the tree while it is built and then hung on the nearest leaf of
+the register tree, so the macros are clocked with their registers. Targets
 across both levels: skew 100 ps, insertion delay 595 ps. Slices route M1 to M6
 with power on M1, M2, M5 and M6 (supply pins on M6, M5 straps over the macros'
 M4 rails). The top routes signals to M7 and adds an M8/M9 mesh. Static IR drop
@@ -378,3 +385,32 @@ Port budgets
 
 Port budgets count from the mean clock arrival at the port registers. Every
 top input is driven by BUFx2_ASAP7_75t_R and every output drives 5 fF.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e1a90fc``. After the freeze an RTL change needs
+a reason from a report, a review finding or a failing test, and the reason is
+recorded with the change.
+
+The outlines follow from the frozen synthesis (slice 29,125 cells, 4,014 um2
+of cells and 7,022 um2 of macros) at 53% starting utilisation and 1.6:1, with
+a 2.16 um margin around the core:
+
+.. list-table:: Outlines at freeze
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+   * - slice
+     - 186.84 x 118.53
+     - 182.52 x 114.21
+   * - top
+     - 791.37 x 251.64
+     - 787.05 x 247.32
+
+The top's width is four slices, three 8 um channels and two 10 um margins; its
+height is a slice, the 25 um band, a standing macro with halos and the
+margins.
+

@@ -3,6 +3,7 @@ FLOW_BUILD    ?= build
 FLOW_VT       ?= SLVT LVT RVT
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_OPENROAD ?= openroad
+FLOW_ROUTE_THREADS ?= 8
 FLOW_SETTINGS ?= flow/settings
 FLOW_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
@@ -65,6 +66,18 @@ $(FLOW_BUILD)/$(1)/stamps/synth: $($(2)) $(wildcard flow/orfs/$(1)*) flow-always
 	$$(call flow_digest,$$@,$($(2)) $(wildcard flow/orfs/$(1)*))
 endef
 
+
+# GDS
+# $(1) level, $(2) further LEFs, $(3) further layouts
+define flow_gds
+$(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/stamps/gds
+	@echo "== $(1) gds"
+	@flow/scripts/gds.sh $(1) $(FLOW_BUILD)/$(1)/6_1_final.def $$@ "$(2)" "$(3)" "$(FLOW_VT)" \
+	  > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; }
+$(FLOW_BUILD)/$(1)/stamps/gds: $(FLOW_BUILD)/$(1)/6_1_final.odb flow/scripts/gds.sh $(3) flow-always
+	$$(call flow_digest,$$@,$(FLOW_BUILD)/$(1)/6_1_final.odb flow/scripts/gds.sh $(3))
+endef
+
 # SLICE
 $(eval $(call flow_synth,ska_slice,FLOW_SLICE_RTL,SLICE_RTL))
 $(eval $(call flow_stage,ska_slice,2_1_floorplan,$(FLOW_SLICE)/1_synth.v,floorplan.tcl))
@@ -75,30 +88,46 @@ $(eval $(call flow_stage,ska_slice,2_5_scan,$(FLOW_SLICE)/2_4_power.odb,scan.tcl
 $(eval $(call flow_stage,ska_slice,3_1_global,$(FLOW_SLICE)/2_5_scan.odb,global_place.tcl,constraints/ska_slice.func.sdc))
 $(eval $(call flow_stage,ska_slice,3_2_detail,$(FLOW_SLICE)/3_1_global.odb,detail_place.tcl,constraints/ska_slice.func.sdc))
 
+# From the clock tree on, stages load the slow and the fast corner together.
+FLOW_BOTH_CORNERS = CORNERS="SS FF"
+$(eval $(call flow_stage,ska_slice,4_1_cts,$(FLOW_SLICE)/3_2_detail.odb,cts.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_slice,5_1_grt,$(FLOW_SLICE)/4_1_cts.odb,global_route.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_SLICE)/reports))
+$(eval $(call flow_stage,ska_slice,5_2_route,$(FLOW_SLICE)/5_1_grt.odb,detail_route.tcl,,ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
+$(eval $(call flow_stage,ska_slice,5_3_vt,$(FLOW_SLICE)/5_2_route.odb,vt_swap.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_slice,6_1_final,$(FLOW_SLICE)/5_3_vt.odb,finish.tcl))
+$(eval $(call flow_gds,ska_slice))
+
 # ABSTRACT
+# The top is built from the routed slice; checks that stop at placement take
+# the views of the placed slice (FLOW_SLICE_VIEW_FROM=3_2_detail).
+FLOW_SLICE_VIEW_FROM ?= 6_1_final
+FLOW_SLICE_VIEW_ODB := $(FLOW_SLICE)/$(FLOW_SLICE_VIEW_FROM).odb
+FLOW_SLICE_VIEW_ROUTED := $(if $(filter 6_1_final,$(FLOW_SLICE_VIEW_FROM)),1,0)
 # Each timing view is written in a session of its own corner, since with
 # several corners loaded every view takes the slow clock to output.
+$(FLOW_SLICE)/ska_slice_%.latency: $(FLOW_SLICE)/ska_slice_%.lib
+	@test -s $@ || { echo "$@ is written only from the routed slice"; exit 1; }
 $(FLOW_SLICE)/ska_slice_%.lib: $(FLOW_SLICE)/stamps/abstract_%
 	@echo "== ska_slice view $*"
 	@SETTINGS=$(FLOW_SETTINGS)/ska_slice.tcl DESIGN=ska_slice VT="$(FLOW_VT)" SDC=constraints/ska_slice.func.sdc \
-	  CORNER=$* STAGE_IN=$(FLOW_SLICE)/3_2_detail.odb VIEW=$@ \
+	  CORNER=$* ROUTED=$(FLOW_SLICE_VIEW_ROUTED) STAGE_IN=$(FLOW_SLICE_VIEW_ODB) VIEW=$@ \
 	  $(FLOW_OPENROAD) -exit -no_init -no_splash flow/scripts/timing_view.tcl > $(FLOW_SLICE)/logs/view_$*.log 2>&1 \
 	  || { tail -30 $(FLOW_SLICE)/logs/view_$*.log; exit 1; }
-$(FLOW_SLICE)/stamps/abstract_%: $(FLOW_SLICE)/3_2_detail.odb flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc flow-always
-	$(call flow_digest,$@,$(FLOW_SLICE)/3_2_detail.odb flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc)
+$(FLOW_SLICE)/stamps/abstract_%: $(FLOW_SLICE_VIEW_ODB) flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc flow-always
+	$(call flow_digest,$@,$(FLOW_SLICE_VIEW_ODB) flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc)
 $(FLOW_SLICE)/ska_slice.lef: $(FLOW_SLICE)/stamps/abstract_lef
 	@echo "== ska_slice abstract"
-	@STAGE_IN=$(FLOW_SLICE)/3_2_detail.odb VIEW=$@ \
+	@STAGE_IN=$(FLOW_SLICE_VIEW_ODB) VIEW=$@ \
 	  $(FLOW_OPENROAD) -exit -no_init -no_splash flow/scripts/abstract.tcl > $(FLOW_SLICE)/logs/abstract.log 2>&1 \
 	  || { tail -30 $(FLOW_SLICE)/logs/abstract.log; exit 1; }
-$(FLOW_SLICE)/stamps/abstract_lef: $(FLOW_SLICE)/3_2_detail.odb flow/scripts/abstract.tcl flow-always
-	$(call flow_digest,$@,$(FLOW_SLICE)/3_2_detail.odb flow/scripts/abstract.tcl)
+$(FLOW_SLICE)/stamps/abstract_lef: $(FLOW_SLICE_VIEW_ODB) flow/scripts/abstract.tcl flow-always
+	$(call flow_digest,$@,$(FLOW_SLICE_VIEW_ODB) flow/scripts/abstract.tcl)
 
 # Make must keep the stamps that pattern rules reach.
 .SECONDARY: $(foreach corner,SS TT FF,$(FLOW_SLICE)/stamps/abstract_$(corner))
 
 # TOP
-FLOW_TOP_ENV = EXTRA_LEFS=$(FLOW_SLICE)/ska_slice.lef EXTRA_LIBS=$(FLOW_SLICE)/ska_slice_SS.lib
+FLOW_TOP_ENV = EXTRA_LEFS=$(FLOW_SLICE)/ska_slice.lef EXTRA_LIBS=$(FLOW_SLICE)/ska_slice_CORNER.lib
 $(eval $(call flow_synth,ska_top,FLOW_TOP_RTL,TOP_RTL))
 $(eval $(call flow_stage,ska_top,2_1_floorplan,$(FLOW_TOP)/1_synth.v,floorplan.tcl,$(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV)))
 $(eval $(call flow_stage,ska_top,2_2_macros,$(FLOW_TOP)/2_1_floorplan.odb,macros.tcl,,$(FLOW_TOP_ENV)))
@@ -107,6 +136,12 @@ $(eval $(call flow_stage,ska_top,2_4_power,$(FLOW_TOP)/2_3_pins.odb,power.tcl,fl
 $(eval $(call flow_stage,ska_top,2_5_scan,$(FLOW_TOP)/2_4_power.odb,scan.tcl,,$(FLOW_TOP_ENV)))
 $(eval $(call flow_stage,ska_top,3_1_global,$(FLOW_TOP)/2_5_scan.odb,global_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
 $(eval $(call flow_stage,ska_top,3_2_detail,$(FLOW_TOP)/3_1_global.odb,detail_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,4_1_cts,$(FLOW_TOP)/3_2_detail.odb,cts_top.tcl,constraints/ska_top.func.sdc flow/scripts/macro_clocks.tcl $(FLOW_SLICE)/ska_slice_SS.latency,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) BLOCK_LATENCY=$(FLOW_SLICE)/ska_slice_SS.latency))
+$(eval $(call flow_stage,ska_top,5_1_grt,$(FLOW_TOP)/4_1_cts.odb,global_route.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_TOP)/reports))
+$(eval $(call flow_stage,ska_top,5_2_route,$(FLOW_TOP)/5_1_grt.odb,detail_route.tcl,,$(FLOW_TOP_ENV) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
+$(eval $(call flow_stage,ska_top,5_3_vt,$(FLOW_TOP)/5_2_route.odb,vt_swap.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_top,6_1_final,$(FLOW_TOP)/5_3_vt.odb,finish.tcl,,$(FLOW_TOP_ENV)))
+$(eval $(call flow_gds,ska_top,$(abspath $(FLOW_SLICE)/ska_slice.lef),$(FLOW_SLICE)/ska_slice.gds))
 
 # REPORTS
 # $(1) level, $(2) environment
@@ -127,7 +162,7 @@ $(eval $(call flow_report,ska_slice))
 $(eval $(call flow_report,ska_top,$(FLOW_TOP_ENV)))
 
 # TARGETS
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract top-synth top-floorplan top-place
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-gds top-synth top-floorplan top-place top-gds
 slice-synth: $(FLOW_SLICE)/1_synth.v
 slice-floorplan: $(FLOW_SLICE)/2_5_scan.odb
 slice-place: $(FLOW_SLICE)/reports/summary.txt $(FLOW_SLICE)/reports/placed.png
@@ -135,6 +170,8 @@ slice-abstract: $(FLOW_SLICE_VIEWS)
 top-synth: $(FLOW_TOP)/1_synth.v
 top-floorplan: $(FLOW_TOP)/2_5_scan.odb
 top-place: $(FLOW_TOP)/reports/summary.txt $(FLOW_TOP)/reports/placed.png
+slice-gds: $(FLOW_SLICE)/ska_slice.gds
+top-gds: $(FLOW_TOP)/ska_top.gds
 
 # CHECKS
 # ci-flow stops on an unconstrained endpoint, a constraint that matches

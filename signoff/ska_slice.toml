@@ -39,3 +39,8 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[files]
+synth = "build/ska_slice/1_synth.v"
+odb = "build/ska_slice/6_1_final.odb"
+gds = "build/ska_slice/ska_slice.gds"

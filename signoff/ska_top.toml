@@ -28,6 +28,11 @@ output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+[files]
+synth = "build/ska_top/1_synth.v"
+odb = "build/ska_top/6_1_final.odb"
+gds = "build/ska_top/ska_top.gds"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -36,4 +41,4 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "ska_slice"
 lef = "build/ska_slice/ska_slice.lef"
 gds = "build/ska_slice/ska_slice.gds"
-lib = { slow = "build/ska_slice/ska_slice_slow.lib", typical = "build/ska_slice/ska_slice_typical.lib", fast = "build/ska_slice/ska_slice_fast.lib" }
+lib = { slow = "build/ska_slice/ska_slice_SS.lib", typical = "build/ska_slice/ska_slice_TT.lib", fast = "build/ska_slice/ska_slice_FF.lib" }

@@ -17,16 +17,32 @@ foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}] {
   read_lef $lef
 }
 
-foreach flavour $::env(VT) {
-  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                  OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                  SEQ_%s_%s_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $flavour $corner]
+# Stages from the clock tree on load the slow and the fast corner together
+# (CORNERS), so that hold is repaired where it binds; earlier stages and the
+# views load one corner (CORNER).
+proc read_corner_libs {corner args} {
+  foreach flavour $::env(VT) {
+    foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                    OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                    SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty {*}$args $::platform/lib/NLDM/asap7sc7p5t_[format $family $flavour $corner]
+    }
+  }
+  # The SRAM has one (typical) view, read at every corner.
+  read_liberty {*}$args $::platform/lib/NLDM/fakeram_256x128.lib
+  # EXTRA_LIBS names hardened blocks' views with CORNER in place of the corner.
+  foreach lib [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}] {
+    read_liberty {*}$args [string map [list CORNER $corner] $lib]
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-foreach lib [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}] {
-  read_liberty $lib
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+  foreach c $corners {
+    read_corner_libs $c -corner $c
+  }
+} else {
+  read_corner_libs $corner
 }
 
 # DESIGN

@@ -10,8 +10,34 @@ set handle [open $view_sdc w]
 puts $handle [join $lines "\n"]
 close $handle
 
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
+# The view serves both modes of the level above, so the scan enable is free.
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  # Parasitics extracted from the routed wires.
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(VIEW)].spef
+  write_spef $spef
+  read_spef $spef
+
+  # The level above balances its own registers to this mean insertion delay.
+  set total 0.0
+  set pins [all_registers -clock core_clk -clock_pins]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set handle [open [file rootname $::env(VIEW)].latency w]
+  puts $handle [format %.1f [expr {$total / [llength $pins]}]]
+  close $handle
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(VIEW)

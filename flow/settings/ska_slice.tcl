@@ -56,3 +56,17 @@ set place(tap_distance) 25
 # ROUTING
 set route(signal_layers) {M2 M6}
 set route(clock_layers)  {M4 M6}
+
+# CLOCK TREE
+set cts(macro_clock_pin)  clk
+set cts(root_buffer)      BUFx12_ASAP7_75t_L
+set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(cluster_size)     20
+set cts(cluster_diameter) 40
+set cts(hold_margin)      0.020
+
+# THRESHOLD VOLTAGE
+set vt(max_share)      0.27
+set vt(min_slack)      0.0
+set vt(min_cell_slack) 40.0
+set vt(batch)          256

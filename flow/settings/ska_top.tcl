@@ -62,3 +62,26 @@ set place(tap_distance) 25
 # ROUTING
 set route(signal_layers) {M2 M7}
 set route(clock_layers)  {M4 M7}
+
+# CLOCK TREE
+set cts(clock_port)       core_clk
+set cts(ring_clock)       ring_clk
+set cts(macro_clock_pin)  clk
+# The trunk and its chain use masters that the tree builder does not, since
+# it leaves alone a net that already has one of its own buffers.
+set cts(trunk_buffer)     BUFx16f_ASAP7_75t_L
+set cts(trunk_offset)     3.0
+set cts(chain_buffer)     BUFx6f_ASAP7_75t_L
+set cts(balance_step)     15.0
+set cts(max_chain)        24
+set cts(root_buffer)      BUFx12_ASAP7_75t_L
+set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(cluster_size)     20
+set cts(cluster_diameter) 40
+set cts(hold_margin)      0.020
+
+# THRESHOLD VOLTAGE
+set vt(max_share)      0.27
+set vt(min_slack)      0.0
+set vt(min_cell_slack) 40.0
+set vt(batch)          256

@@ -11,8 +11,13 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 ![ska_top after placement: four slices in a row, the spare banks at the centre of the north strip](runs/ska_top_placed.png)
 
 The design is **not signed off**. Both levels are synthesised and placed at
-1.0 GHz; the clock trees, routing, GDS and the full sign-off run are not done
-yet (see Open items).
+1.0 GHz, and the slice's clock tree is built and repaired at both corners.
+The flow through detailed routing, GDS and the views is written for both
+levels (`make signoff`), but no level has yet been routed to GDS or run
+through the full sign-off (see Open items).
+
+The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
+plan (RTL freeze).
 
 ## Targets and results
 
@@ -62,7 +67,9 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models at their sizes (about 4 minutes) |
 | `make slice-place`, `make top-place` | synthesis through detailed placement of a level |
-| `make slice-abstract` | the slice's LEF and Liberty (SS, TT, FF) for the top |
+| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, Vt recovery, fill and GDS |
+| `make slice-abstract` | the slice's LEF and Liberty (SS, TT, FF) for the top, from the routed slice |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the project's checks on the routed netlists |
 | `make check-four-state` | Icarus four-state reset simulation of the top |
 | `make check-scan-shift` | shift through every chain of both levels |
 | `make check-flat-timing` | flat timing of both levels in all four contexts, skew, insertion delay, SLVT share |
@@ -88,9 +95,17 @@ stage when the content of its inputs changes.
 
 ## Open items
 
-- Clock trees, hold repair, routing, GDS and the full `signoff run` at both
-  levels; skew, insertion delay, IR drop, DRC and LVS are therefore not
-  measured.
+- Routing, GDS and the full `signoff run` at both levels; skew, insertion
+  delay, IR drop, DRC and LVS are therefore not measured. `make signoff` has
+  not yet run to its end, so its duration is not known.
+- The slice after its clock tree (run `slice-cts`): worst setup slack +1.9 ps
+  and worst hold -3.3 ps over the slow and fast corners together, with 1,428
+  hold buffers, from the flow's own report with placement parasitics.
+- The top's designed clock tree (entry buffer, H-tree to the four slice clock
+  pins, balanced tap for its own registers) has run only against the placed
+  slice's views, whose unbuffered clock pin (1.9 pF) made the comparison
+  meaningless and hold repair run out of buffers; it waits for the routed
+  slice's views.
 - The SLVT share of the slice is 30.8% against 28%, because synthesis names
   SLVT first for the flops (record "Slice: threshold voltage order").
 - The slice is 26% over its cell estimate and the total as placed is about
