@@ -2,11 +2,13 @@ Runs
 ====
 
 Every run of the flow that decided something, newest last. Slack is the
-worst setup slack at the slow corner after detailed placement, with ideal
-clocks, scan flops and clock gates in, 5% derates and 30 ps uncertainty, from
-the flow's own report (``reports/summary.txt`` of the level). No run has
-reached clock tree synthesis yet, so hold, routing overflow and DRC are not
-measured; global-route overflow is from the placer's routability estimate.
+worst setup slack at the slow corner with scan flops and clock gates in, 5%
+derates and 30 ps uncertainty, from the flow's own report: after detailed
+placement with ideal clocks (``reports/summary.txt`` of the level), after the
+clock tree with propagated clocks and placement parasitics, after global
+route with its parasitics. From the clock tree on, the slow and fast corners
+are loaded together and hold is the worst over both. Global-route overflow
+before the tree is from the placer's routability estimate.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +114,36 @@ measured; global-route overflow is from the placer's routability estimate.
      - 26,361
      - 3,756
 
+   * - slice-cts-first
+     - slice
+     - clock tree
+     - -148.0
+     - -47.7
+     - -3.3 ps
+     - not run
+     - not run
+     - 32,264
+     - not recorded
+   * - slice-cts
+     - slice
+     - clock tree
+     - +1.9
+     - 0
+     - -3.3 ps
+     - not run
+     - not run
+     - 32,118
+     - not recorded
+   * - slice-grt
+     - slice
+     - global route
+     - -17.3
+     - -0.28
+     - -0.25 ps
+     - 0
+     - not run
+     - 32,302
+     - not recorded
 
 Records, in this folder:
 
@@ -120,3 +152,4 @@ Records, in this folder:
 - Slice: the cycle 7 path
 - Top: first placement
 - RTL as the synthesis front end reads it
+- Slice: first clock tree and global route
