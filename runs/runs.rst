@@ -144,6 +144,16 @@ before the tree is from the placer's routability estimate.
      - not run
      - 32,302
      - not recorded
+   * - slice-route
+     - slice
+     - detailed route, Vt recovery, fill, GDS
+     - -38.9
+     - -4.73
+     - -4.24 ps
+     - 0
+     - 0 (router)
+     - 32,301
+     - not recorded
 
 Records, in this folder:
 

@@ -60,4 +60,21 @@ first global-route attempt stopped in its incremental pass with GRT-0228 (an
 edge usage of 65535 on one horizontal edge) when repair_design, repair_timing
 and hold repair ran inside one incremental window; with pin_access first and
 one incremental window per repair, as the router's own flow orders them, it
-completed. Detailed routing had not finished when this record was written.
+completed.
+
+Detailed routing (run ``slice-route``, 8 threads) took 22 minutes and ended
+with no router violation and no antenna violation. The Vt recovery stage then
+read, on parasitics extracted from the routed wires:
+
+::
+
+   cells 32301, SLVT 9607 (29.7%), to move 886
+   moved 886 cells to LVT; SLVT share 27.0%
+   worst slack max -38.94
+   worst slack min -4.24
+   tns max -4732.98
+
+So the routed slice misses setup by 38.9 ps and hold by 4.2 ps on the flow's
+own extraction, before sign-off has read it. The GDS was written. The slice's
+full sign-off run, its views and the top's clock tree, routing and sign-off
+have not run yet.

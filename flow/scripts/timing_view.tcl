@@ -29,12 +29,12 @@ if {$routed} {
 
   # The level above balances its own registers to this mean insertion delay.
   set total 0.0
-  set pins [all_registers -clock core_clk -clock_pins]
-  foreach pin $pins {
+  set register_pins [all_registers -clock core_clk -clock_pins]
+  foreach pin $register_pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   set handle [open [file rootname $::env(VIEW)].latency w]
-  puts $handle [format %.1f [expr {$total / [llength $pins]}]]
+  puts $handle [format %.1f [expr {$total / [llength $register_pins]}]]
   close $handle
 } else {
   estimate_parasitics -placement
