@@ -11,10 +11,10 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 ![ska_top after placement: four slices in a row, the spare banks at the centre of the north strip](runs/ska_top_placed.png)
 
 The design is **not signed off**. Both levels are synthesised and placed at
-1.0 GHz, and the slice's clock tree is built and repaired at both corners.
-The flow through detailed routing, GDS and the views is written for both
-levels (`make signoff`), but no level has yet been routed to GDS or run
-through the full sign-off (see Open items).
+1.0 GHz. The slice is routed to GDS (run `slice-route`: no router or antenna
+violation, setup -38.9 ps and hold -4.2 ps on the flow's own extraction,
+SLVT 27.0%). The top is placed only, and no level has been through the full
+sign-off run yet (see Open items).
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
 plan (RTL freeze).
@@ -33,7 +33,7 @@ records are in `runs/` under the titles given.
 | slice cells (plan 24,000, ceiling 48,000) | 48,000 | 29,125 synthesised, 30,259 placed | `slice-key-mux` (record "Slice: sizing the in-flight table") |
 | top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 26,361 placed | `top-key-mux` |
 | cells as placed, both levels (plan about 111,000) | | 147,397 | slice x 4 + top |
-| SLVT share per level | at most 28% | slice 30.8%, top 21.4% | `checks/level_views.tcl` on the placed levels |
+| SLVT share per level | at most 28% | slice 27.0% routed (29.7% before Vt recovery), top 21.4% placed | `slice-route` (Vt recovery stage); `checks/level_views.tcl` on the placed top |
 | core_clk skew across both levels | 100 ps | not measured | no clock tree yet |
 | core_clk insertion delay | 595 ps | not measured | no clock tree yet |
 | static IR drop per rail | slice 1.0%, top 2.0% | not measured | not routed |
@@ -95,9 +95,15 @@ stage when the content of its inputs changes.
 
 ## Open items
 
-- Routing, GDS and the full `signoff run` at both levels; skew, insertion
-  delay, IR drop, DRC and LVS are therefore not measured. `make signoff` has
-  not yet run to its end, so its duration is not known.
+- The full `signoff run` at both levels, and the top's clock tree, routing
+  and GDS; skew, insertion delay, IR drop, DRC and LVS are therefore not
+  measured, nor flat timing on routed views. `make signoff` has not yet run
+  to its end, so its duration is not known.
+- The routed slice misses setup by 38.9 ps (TNS -4.7 ns) and hold by 4.2 ps
+  on the flow's own extraction (record "Slice: first clock tree and global
+  route"); no ECO stage has run on it yet.
+- Coverage (90% of lines and branches) has not been measured to a figure, so
+  it does not run in CI yet.
 - The slice after its clock tree (run `slice-cts`): worst setup slack +1.9 ps
   and worst hold -3.3 ps over the slow and fast corners together, with 1,428
   hold buffers, from the flow's own report with placement parasitics.
@@ -106,8 +112,6 @@ stage when the content of its inputs changes.
   slice's views, whose unbuffered clock pin (1.9 pF) made the comparison
   meaningless and hold repair run out of buffers; it waits for the routed
   slice's views.
-- The SLVT share of the slice is 30.8% against 28%, because synthesis names
-  SLVT first for the flops (record "Slice: threshold voltage order").
 - The slice is 26% over its cell estimate and the total as placed is about
   147,000 cells against about 111,000 (record "Slice: sizing the in-flight
   table").
