@@ -39,7 +39,7 @@ records are in `runs/` under the titles given.
 | static IR drop per rail | slice 1.0%, top 2.0% | not measured | not routed |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
 | flat timing, four contexts | no negative slack | not run on routed views | `make check-flat-timing` |
-| mutants caught, all modules and control | 85% and 70% | top 22 of 30 and 14 of 20, slice 22 of 30 and 14 of 20 | `signoff run --only mutants` (pending) |
+| mutants caught, all modules and control | 85% and 70% | top 25 of 30 and 15 of 20, slice 23 of 30 and 14 of 20 (runs tbh_mut_top, tbh_mut_slice) | `signoff run --only mutants` (pending) |
 
 ## Requirements
 
@@ -115,7 +115,7 @@ stage when the content of its inputs changes.
 - The slice is 26% over its cell estimate and the total as placed is about
   147,000 cells against about 111,000 (record "Slice: sizing the in-flight
   table").
-- The mutant check catches 22 of 30 mutants at each level, under the 26
+- The mutant check catches 25 of 30 (top) and 23 of 30 (slice) mutants, under the 26
   needed; the survivors sit in logic that the bench exercises in one slice
   copy only, or in counters, and are listed in `signoff/pending`.
 - No gate-level simulation has run yet; a front-end fault in the RTL as
