@@ -163,3 +163,4 @@ Records, in this folder:
 - Top: first placement
 - RTL as the synthesis front end reads it
 - Slice: first clock tree and global route
+- Slice: first sign-off timing on the routed slice
