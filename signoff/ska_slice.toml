@@ -44,3 +44,8 @@ load_ff = 5.0
 synth = "build/ska_slice/1_synth.v"
 odb = "build/ska_slice/6_1_final.odb"
 gds = "build/ska_slice/ska_slice.gds"
+
+[[coverage.exclude]]
+module = "ska_slice_pipeline"
+text = ["end else if (s7_op.spare_macro <= 3'd4) begin"]
+reason = "the copy sequencer ignores a SPARE_CMD whose macro code is above 4, so no copy op reaches a slice with such a code"

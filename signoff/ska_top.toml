@@ -42,3 +42,8 @@ name = "ska_slice"
 lef = "build/ska_slice/ska_slice.lef"
 gds = "build/ska_slice/ska_slice.gds"
 lib = { slow = "build/ska_slice/ska_slice_SS.lib", typical = "build/ska_slice/ska_slice_TT.lib", fast = "build/ska_slice/ska_slice_FF.lib" }
+
+[[coverage.exclude]]
+module = "ska_slice_pipeline"
+text = ["end else if (s7_op.spare_macro <= 3'd4) begin"]
+reason = "the copy sequencer ignores a SPARE_CMD whose macro code is above 4, so no copy op reaches a slice with such a code"

@@ -1294,6 +1294,67 @@ module ska_tb;
       expect_hit(OP_FETCH, access_key(held), held);
     end
 
+    start_case("R4c", "a fetch of a dirty victim V is served while the miss that evicted V is held, in every slice");
+    // Whether the fetch parks on the write-back of V, revives it as its
+    // acknowledge frees it, or misses after it, nothing else must complete
+    // first. A dirty miss in the next slice, decided in the same slot, wins
+    // the command port first and moves the acknowledge of V by one cycle.
+    for (int n = 0; n < 32; n++) begin
+      int sl;
+      int waited;
+      int cs;
+      frame_t dl [4];
+      frame_t other;
+      sl = n % 4;
+      set = 8'h80 + 8'(n / 4);
+      cs = (sl + 1) % 4;
+      for (int w = 0; w < 4; w++) begin
+        dl[w] = new_frame(2'(cs), 8'hD0 + 8'(n / 4), 3);
+        sop(OP_STORE, {4'd0, 3'(rng.next())}, dl[w]);
+      end
+      other = new_frame(2'(cs), 8'hD0 + 8'(n / 4), 1);
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = new_frame(2'(sl), set, 1);
+        sop(OP_FETCH, deny_key(lines[w]), lines[w]);
+      end
+      p = shadow.victim(2'(sl), set);
+      v = lines[p];
+      sop(OP_SETKEY, ~model.key_now(v), v);
+      v_keys = model.line_keys(line_of(v));
+      a = new_frame(2'(sl), set);
+      u_dram.held_lines[line_of(a)] = 1;
+      drain();
+      u_dram.log_q.delete();
+      id0 = send(OP_FETCH, access_key(a), a, (n / 4) % 2);
+      id2 = send(OP_FETCH, deny_key(other), other);
+      id1 = send(n % 8 < 4 ? OP_STORE : OP_FETCH, access_key(v), frame_in(line_of(v)), 3 + n / 8);
+      waited = 0;
+      while (!answered_at.exists(id1) && waited < 1500) begin
+        tick();
+        waited++;
+      end
+      if (!answered_at.exists(id1))
+        fail("the request to V waited for the held fill of the miss that evicted V");
+      u_dram.held_lines.delete(line_of(a));
+      drain();
+      tick(20);
+      if (u_dram.count(1, line_of(v)) != 1 || u_dram.count(0, line_of(v)) != 1 ||
+          u_dram.count(0, line_of(a)) != 1 || u_dram.log_q.size() != 5)
+        fail($sformatf("commands: %0d write-backs and %0d fills of V, %0d fills of the miss, %0d in all with the next slice's two",
+                       u_dram.count(1, line_of(v)), u_dram.count(0, line_of(v)),
+                       u_dram.count(0, line_of(a)), u_dram.log_q.size()));
+      else begin
+        if (u_dram.position(1, line_of(v)) > u_dram.position(0, line_of(v)))
+          fail("V was filled again before its write-back was issued");
+        if (u_dram.log_q[u_dram.position(1, line_of(v))].data != v_keys)
+          fail("the write-back of V does not hold its keys");
+      end
+      ids = '{id0, id2, id1};
+      shadow_replay(ids);
+      expect_hit(OP_FETCH, access_key(a), a);
+      expect_hit(OP_FETCH, access_key(v), v);
+    end
+
     start_case("R3c", "a waiting miss wakes, refills a way and keeps it reserved, in every slice");
     for (int s = 0; s < 4; s++) begin
       frame_t m [6];
@@ -1313,6 +1374,91 @@ module ska_tb;
       for (int k = 0; k < 6; k++)
         void'(send(OP_FETCH, access_key(m[k]), m[k]));
       drain();
+    end
+
+    start_case("S3", "a request to the line of a miss waiting on a full set, offered as a held fill frees a way");
+    // An earlier miss to another set holds entry 0 while the set fills up and
+    // then completes, so the waiting miss takes entry 0. B comes before, during
+    // or after the freed way could take it, and must park behind the waiting
+    // miss. While that miss refills the freed way, a store to a third line
+    // must take the next way released, never the reserved one.
+    for (int n = 0; n < 12; n++) begin
+      frame_t m [4];
+      frame_t waiter;
+      frame_t early;
+      frame_t late;
+      int offsets [12];
+      int sl;
+      int freed;
+      int id_w;
+      int id_l;
+      int id_o;
+      int id_z;
+      int waited;
+      offsets = '{-10, 0, 6, 12, 16, 20, 24, 28, 32, 38, 46, 60};
+      sl = n % 4;
+      freed = (n / 4 + sl) % 4;
+      set = 8'h3C + 8'(n);
+      for (int k = 0; k < 4; k++) begin
+        m[k] = new_frame(2'(sl), set, 1);
+        u_dram.held_lines[line_of(m[k])] = 1;
+      end
+      waiter = new_frame(2'(sl), set, 3);
+      late = new_frame(2'(sl), set, 3);
+      early = new_frame(2'(sl), 8'h70 + 8'(n), 1);
+      u_dram.held_lines[line_of(waiter)] = 1;
+      drain();
+      u_dram.log_q.delete();
+      void'(send(OP_FETCH, deny_key(early), early));
+      for (int k = 0; k < 4; k++)
+        void'(send(OP_FETCH, deny_key(m[k]), m[k]));
+      tick(80);
+      id_w = send(OP_STORE, {4'd0, 3'(rng.next())}, waiter);
+      tick(60);
+      if (answered_at.exists(id_w))
+        fail("a miss to a set with every way reserved was answered before any fill");
+      if (offsets[n] < 0) begin
+        id_l = send(OP_FETCH, access_key(waiter), waiter);
+        tick(-offsets[n]);
+        u_dram.held_lines.delete(line_of(m[freed]));
+      end else begin
+        u_dram.held_lines.delete(line_of(m[freed]));
+        tick(offsets[n]);
+        id_l = send(OP_FETCH, access_key(waiter), waiter);
+      end
+      id_o = send(OP_SETKEY, 7'(rng.next()), frame_in(line_of(waiter)), 1);
+      tick(150);
+      if (u_dram.count(0, line_of(waiter)) != 1)
+        fail("the waiting miss did not refill the freed way");
+      u_dram.held_lines.delete(line_of(m[(freed + 1) % 4]));
+      tick(100);
+      id_z = send(OP_STORE, {4'd0, 3'(rng.next())}, late);
+      waited = 0;
+      while (!answered_at.exists(id_z) && waited < 600) begin
+        tick();
+        waited++;
+      end
+      if (!answered_at.exists(id_z))
+        fail("a miss to the set did not take the way freed while the waiting miss's fill was held");
+      u_dram.held_lines.delete(line_of(waiter));
+      for (int k = 0; k < 4; k++)
+        u_dram.held_lines.delete(line_of(m[k]));
+      drain();
+      if (answered_at[id_l] < answered_at[id_w])
+        fail("a later request to the line of a waiting miss was answered first");
+      void'(send(OP_FETCH, access_key(waiter), frame_in(line_of(waiter))));
+      void'(send(OP_FETCH, access_key(late), frame_in(line_of(late))));
+      drain();
+      tick(20);
+      if (u_dram.count(0, line_of(waiter)) != 1 || u_dram.count(0, line_of(late)) != 1 ||
+          u_dram.count(0, line_of(early)) != 1)
+        fail($sformatf("%0d fills of the waiting miss's line and %0d of the later miss, expected one each",
+                       u_dram.count(0, line_of(waiter)), u_dram.count(0, line_of(late))));
+      for (int k = 0; k < 4; k++)
+        if (u_dram.count(0, line_of(m[k])) != 1)
+          fail($sformatf("line %0d of the full set was filled %0d times", k, u_dram.count(0, line_of(m[k]))));
+      if (u_dram.log_q.size() != 7)
+        fail($sformatf("%0d commands for seven misses with clean victims", u_dram.log_q.size()));
     end
     shadow.lose_track();
     core_reset();
@@ -1435,6 +1581,47 @@ module ska_tb;
     for (int s = 0; s < 4; s++)
       expect_reg(s + 1, 8'h08, 8'h00, 8'hFF, "IFT_USED at rest");
     expect_reg(0, 8'h0B, 8'(u_dram.held()), 8'hFF, "DRAM_CREDITS at rest");
+
+    start_case("R7e", "every in-flight entry taken by misses, held write-backs and waiting line sets, in every slice");
+    // With no credits, four dirty victims fill the write-back buffers, eight
+    // misses use up the request credits and the four line sets of a range set
+    // find only dirty victims, so they wait in the last four entries.
+    core_reset();
+    wait_ready();
+    for (int s = 0; s < 4; s++) begin
+      bit [23:0] mb;
+      bit [7:0] credits;
+      int id_r;
+      mb = {18'(rng.next()), 4'(s), 2'(rng.next())};
+      for (int j = 0; j < 4; j++)
+        for (int w = 0; w < 4; w++) begin
+          f = new_frame(2'(s), {mb[5:0], 2'(j)}, 3);
+          void'(send(OP_STORE, {4'd0, 3'(rng.next())}, f));
+        end
+      drain();
+      u_dram.withhold = 1;
+      tick(30);
+      reg_read(0, 8'h0B, credits);
+      for (int k = 0; k < int'(credits); k++) begin
+        f = new_frame(2'(s + 1 + k % 3), 8'hC0 + 8'(k), 1);
+        void'(send(OP_FETCH, deny_key(f), f));
+      end
+      drain();
+      expect_reg(0, 8'h0B, 8'h00, 8'hFF, "DRAM_CREDITS before the misses");
+      for (int k = 0; k < 8; k++) begin
+        f = new_frame(2'(s), k < 4 ? {mb[5:0], 2'(k)} : 8'h80 + 8'(k), 1);
+        void'(send(OP_FETCH, deny_key(f), f));
+      end
+      id_r = send(OP_RANGE, 7'(rng.next()), {mb, 8'(rng.next())});
+      tick(300);
+      expect_reg(s + 1, 8'h08, 8'(ska_pkg::IFT_ENTRIES), 8'hFF, "IFT_USED with every entry taken");
+      if (answered_at.exists(id_r))
+        fail("the range set was answered while its line sets waited for write-back buffers");
+      u_dram.withhold = 0;
+      drain();
+      tick(50);
+      expect_reg(s + 1, 8'h08, 8'h00, 8'hFF, "IFT_USED after every entry was freed");
+    end
     print_latency_figure();
   endtask
 
@@ -1642,6 +1829,68 @@ module ska_tb;
       shadow_replay(ids);
       expect_hit(OP_FETCH, access_key(b), b);
     end
+
+    start_case("R2d", "a set key offered in the slots of a fill write and its replay keeps its key, in every slice");
+    // The fill is due when it is released, so the offsets below walk the set
+    // key over the fill write's slot and the replay's slot.
+    u_dram.fill_min = 3;
+    u_dram.fill_max = 3;
+    for (int d = 0; d < 48; d++) begin
+      frame_t a;
+      frame_t b;
+      int id_k;
+      b = new_frame(2'(d), 8'h60 + 8'(d / 4), 1);
+      sop(OP_FETCH, deny_key(b), b);
+      a = new_frame(2'(d), 8'h6C + 8'(d / 4));
+      u_dram.held_lines[line_of(a)] = 1;
+      id_a = send(OP_FETCH, access_key(a), a);
+      tick(30);
+      u_dram.held_lines.delete(line_of(a));
+      tick(d / 4);
+      id_k = send(OP_SETKEY, {4'(rng.next()), d % 2 == 0, 2'(rng.next())}, frame_in(line_of(b)));
+      drain();
+      ids = '{id_a, id_k};
+      shadow_replay(ids);
+      expect_hit(OP_FETCH, access_key(b), b);
+    end
+    u_dram.fill_min = 5;
+    u_dram.fill_max = 60;
+
+    start_case("S5", "a store dirties the victim-to-be up to six slots before a miss in its set, in every slice");
+    for (int d = 0; d < 24; d++) begin
+      frame_t held [4];
+      frame_t v;
+      frame_t h;
+      frame_t a;
+      bit [127:0] v_keys;
+      set = 8'hE0 + 8'(d);
+      for (int w = 0; w < 4; w++) begin
+        held[w] = new_frame(2'(d), set, 1);
+        sop(OP_FETCH, deny_key(held[w]), held[w]);
+      end
+      v = held[shadow.victim(2'(d), set)];
+      h = frame_in(line_of(v), 3);
+      a = new_frame(2'(d), set, 1);
+      drain();
+      u_dram.log_q.delete();
+      if (d % 8 < 6)
+        id_a = send(OP_STORE, {4'd0, 3'(rng.next())}, h);
+      else
+        id_a = send(OP_SETKEY, ~model.key_now(h), h);
+      id_b = send(OP_FETCH, deny_key(a), a, d / 4);
+      drain();
+      tick(20);
+      v_keys = model.line_keys(line_of(v));
+      if (u_dram.count(1, line_of(v)) != 1 || u_dram.count(0, line_of(a)) != 1 || u_dram.log_q.size() != 2)
+        fail($sformatf("commands: %0d write-backs of the dirtied victim, %0d fills of the miss, %0d in all",
+                       u_dram.count(1, line_of(v)), u_dram.count(0, line_of(a)), u_dram.log_q.size()));
+      else if (u_dram.log_q[u_dram.position(1, line_of(v))].data != v_keys)
+        fail("the write-back of the dirtied victim does not hold the keys after the store");
+      ids = '{id_a, id_b};
+      shadow_replay(ids);
+      expect_hit(OP_FETCH, deny_key(a), a);
+      sop(OP_FETCH, access_key(h), h);
+    end
     print_latency_figure();
   endtask
 
@@ -1784,6 +2033,30 @@ module ska_tb;
         clear_counters(s);
         expect_counters(s, 0, 0, 0, 0);
       end
+    end
+
+    start_case("E2b", "a clean victim whose data word holds a corrected bit is evicted without a count, in every slice");
+    for (int s = 0; s < 4; s++) begin
+      int p;
+      set = 8'h90 + 8'(s);
+      p = shadow.pointer[s];
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = new_frame(2'(s), set, 1);
+        if (w == p)
+          arm_injection(s, p + 1, 1'b0, 7 * lines[w][3:0] + 1);
+        sop(OP_FETCH, deny_key(lines[w]), lines[w]);
+      end
+      expect_disarmed(s, p + 1, 1'b0);
+      if (shadow.victim(2'(s), set) != p)
+        fail("bench: the victim is not the way that holds the corrected bit");
+      expect_counters(s, 0, 0, 1, 0);
+      clear_counters(s);
+      f = new_frame(2'(s), set, 1);
+      sop(OP_FETCH, deny_key(f), f);
+      tick(200);
+      expect_counters(s, 0, 0, 0, 0);
+      expect_hit(OP_FETCH, deny_key(f), f);
+      expect_counters(s, 0, 0, 0, 0);
     end
 
     start_case("E3", "a double-bit error in a clean line answers status 2 and drops the line");
@@ -1946,6 +2219,44 @@ module ska_tb;
         clear_counters(s);
         expect_counters(s, 0, 0, 0, 0);
       end
+    end
+
+    start_case("E10", "DATA_UNCORR saturates at 255 as scrub passes find 128 bad dirty ways of slice 0");
+    // Each store leaves a dirty line, and a set key to another of its frames
+    // writes the word with two flipped bits. Scrub marks the way bad and then
+    // reads the same word on every pass.
+    core_reset();
+    wait_ready();
+    begin
+      frame_t bad [128];
+      int stores [$];
+      for (int i = 0; i < 128; i++) begin
+        bad[i] = new_frame(2'd0, 8'(i / 4), 3);
+        stores.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, bad[i]));
+      end
+      drain();
+      shadow_replay(stores);
+      reg_set(1, 8'h05, 8'd3);
+      reg_set(1, 8'h06, 8'd10);
+      for (int i = 0; i < 128; i++) begin
+        f = {line_of(bad[i]), bad[i][3:0] + 4'd1};
+        reg_set(1, 8'h04, {2'b11, 3'b000, 3'(i % 4 + 1)});
+        sop(OP_SETKEY, 7'(rng.next()), f);
+      end
+      expect_disarmed(0, 4, 1'b1);
+      expect_counters(0, 0, 0, 0, 0);
+      set_ctrl(1'b1, 1'b1);
+      wait_scrub_passes(3);
+      set_ctrl(1'b0, 1'b1);
+      expect_reg(1, 8'h03, 8'hFF, 8'hFF, "DATA_UNCORR after at least 256 reads of uncorrectable words");
+      for (int s = 1; s < 4; s++)
+        expect_counters(s, 0, 0, 0, 0);
+      clear_counters(0);
+      expect_counters(0, 0, 0, 0, 0);
+      core_reset();
+      wait_ready();
+      for (int i = 0; i < 128; i += 9)
+        sop(OP_FETCH, access_key(bad[i]), bad[i]);
     end
     print_latency_figure();
   endtask
@@ -2169,6 +2480,12 @@ module ska_tb;
     tick(800);
     expect_reg(0, 8'h09, 8'hA3, 8'hFF, "SPARE0 after a command for the mapped spare");
     expect_reg(4, 8'h07, 8'h01, 8'h07, "slice 3 STATUS");
+    for (int m = 5; m < 8; m++) begin
+      expect_write(0, 8'h08, 8'hC0 | 8'(m), 8'h40 | 8'(m), 8'h77);
+      tick(600);
+      expect_reg(0, 8'h0A, 8'h00, 8'hFF, "SPARE1 after a command with a macro code above 4");
+      expect_reg(1, 8'h07, 8'h01, 8'h07, "slice 0 STATUS after a command with a macro code above 4");
+    end
 
     start_case("SP3", "tag macro of slice 1 into spare 1");
     for (int i = 0; i < 24; i++) begin

@@ -39,7 +39,7 @@ records are in `runs/` under the titles given.
 | static IR drop per rail | slice 1.0%, top 2.0% | not measured | not routed |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
 | flat timing, four contexts | no negative slack | not run on routed views | `make check-flat-timing` |
-| mutants caught, all modules and control | 85% and 70% | top 25 of 30 and 15 of 20, slice 23 of 30 and 14 of 20 (runs tbh_mut_top, tbh_mut_slice) | `signoff run --only mutants` (pending) |
+| mutants caught, all modules and control | 85% and 70% | top 27 of 30 and 15 of 20, slice 26 of 30 and 14 of 20 (runs tbh_mut_top, tbh_mut_slice); coverage 100% of lines, 99.8% (top) and 99.7% (slice) of branches | `signoff run --only mutants` (pending) |
 
 ## Requirements
 
@@ -102,8 +102,9 @@ stage when the content of its inputs changes.
 - The routed slice misses setup by 38.9 ps (TNS -4.7 ns) and hold by 4.2 ps
   on the flow's own extraction (record "Slice: first clock tree and global
   route"); no ECO stage has run on it yet.
-- Coverage (90% of lines and branches) has not been measured to a figure, so
-  it does not run in CI yet.
+- Coverage passes (100% of lines at both levels, 99.8% and 99.7% of
+  branches) but does not run in CI yet. The remaining branch is the scrub of
+  an uncorrectable word in a clean way, reachable but without a case.
 - The slice after its clock tree (run `slice-cts`): worst setup slack +1.9 ps
   and worst hold -3.3 ps over the slow and fast corners together, with 1,428
   hold buffers, from the flow's own report with placement parasitics.
@@ -115,9 +116,6 @@ stage when the content of its inputs changes.
 - The slice is 26% over its cell estimate and the total as placed is about
   147,000 cells against about 111,000 (record "Slice: sizing the in-flight
   table").
-- The mutant check catches 25 of 30 (top) and 23 of 30 (slice) mutants, under the 26
-  needed; the survivors sit in logic that the bench exercises in one slice
-  copy only, or in counters, and are listed in `signoff/pending`.
 - No gate-level simulation has run yet; a front-end fault in the RTL as
   synthesis reads it was found only by the mutant check's run with no mutant
   on (record "RTL as the synthesis front end reads it").
