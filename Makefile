@@ -14,8 +14,8 @@ help:
 
 # FUNCTION AT BOTH LEVELS
 ci-function:
-	signoff run signoff/ska_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice
-	signoff run signoff/ska_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
+	signoff run signoff/ska_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice
+	signoff run signoff/ska_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
 
 # The checks of the flow stop at placement, so the top takes the views of the
 # placed slice there.

@@ -90,11 +90,12 @@ $(eval $(call flow_stage,ska_slice,3_2_detail,$(FLOW_SLICE)/3_1_global.odb,detai
 
 # From the clock tree on, stages load the slow and the fast corner together.
 FLOW_BOTH_CORNERS = CORNERS="SS FF"
-$(eval $(call flow_stage,ska_slice,4_1_cts,$(FLOW_SLICE)/3_2_detail.odb,cts.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_slice,4_1_cts,$(FLOW_SLICE)/3_2_detail.odb,cts.tcl,constraints/ska_slice.func.sdc flow/scripts/clocks.tcl,$(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_slice,5_1_grt,$(FLOW_SLICE)/4_1_cts.odb,global_route.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_SLICE)/reports))
 $(eval $(call flow_stage,ska_slice,5_2_route,$(FLOW_SLICE)/5_1_grt.odb,detail_route.tcl,,ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
-$(eval $(call flow_stage,ska_slice,5_3_vt,$(FLOW_SLICE)/5_2_route.odb,vt_swap.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS)))
-$(eval $(call flow_stage,ska_slice,6_1_final,$(FLOW_SLICE)/5_3_vt.odb,finish.tcl))
+$(eval $(call flow_stage,ska_slice,5_3_eco,$(FLOW_SLICE)/5_2_route.odb,eco.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
+$(eval $(call flow_stage,ska_slice,5_4_vt,$(FLOW_SLICE)/5_3_eco.odb,vt_swap.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_slice,6_1_final,$(FLOW_SLICE)/5_4_vt.odb,finish.tcl))
 $(eval $(call flow_gds,ska_slice))
 
 # ABSTRACT
@@ -136,11 +137,12 @@ $(eval $(call flow_stage,ska_top,2_4_power,$(FLOW_TOP)/2_3_pins.odb,power.tcl,fl
 $(eval $(call flow_stage,ska_top,2_5_scan,$(FLOW_TOP)/2_4_power.odb,scan.tcl,,$(FLOW_TOP_ENV)))
 $(eval $(call flow_stage,ska_top,3_1_global,$(FLOW_TOP)/2_5_scan.odb,global_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
 $(eval $(call flow_stage,ska_top,3_2_detail,$(FLOW_TOP)/3_1_global.odb,detail_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
-$(eval $(call flow_stage,ska_top,4_1_cts,$(FLOW_TOP)/3_2_detail.odb,cts_top.tcl,constraints/ska_top.func.sdc flow/scripts/macro_clocks.tcl $(FLOW_SLICE)/ska_slice_SS.latency,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) BLOCK_LATENCY=$(FLOW_SLICE)/ska_slice_SS.latency))
+$(eval $(call flow_stage,ska_top,4_1_cts,$(FLOW_TOP)/3_2_detail.odb,cts_top.tcl,constraints/ska_top.func.sdc flow/scripts/clocks.tcl $(FLOW_SLICE)/ska_slice_SS.latency,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) BLOCK_LATENCY=$(FLOW_SLICE)/ska_slice_SS.latency))
 $(eval $(call flow_stage,ska_top,5_1_grt,$(FLOW_TOP)/4_1_cts.odb,global_route.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_TOP)/reports))
 $(eval $(call flow_stage,ska_top,5_2_route,$(FLOW_TOP)/5_1_grt.odb,detail_route.tcl,,$(FLOW_TOP_ENV) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
-$(eval $(call flow_stage,ska_top,5_3_vt,$(FLOW_TOP)/5_2_route.odb,vt_swap.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
-$(eval $(call flow_stage,ska_top,6_1_final,$(FLOW_TOP)/5_3_vt.odb,finish.tcl,,$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,5_3_eco,$(FLOW_TOP)/5_2_route.odb,eco.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
+$(eval $(call flow_stage,ska_top,5_4_vt,$(FLOW_TOP)/5_3_eco.odb,vt_swap.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_top,6_1_final,$(FLOW_TOP)/5_4_vt.odb,finish.tcl,,$(FLOW_TOP_ENV)))
 $(eval $(call flow_gds,ska_top,$(abspath $(FLOW_SLICE)/ska_slice.lef),$(FLOW_SLICE)/ska_slice.gds))
 
 # REPORTS

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/macro_clocks.tcl
+source [file dirname [info script]]/clocks.tcl
 
 prepare_timing
 set_wire_rc -clock -layer M5
@@ -156,6 +156,7 @@ while 1 {
 
 # REPAIR
 repair_clock_nets
+upsize_slow_clock_drivers $cts(clock_slew_target)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -repair_tns 100

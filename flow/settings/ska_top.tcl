@@ -78,7 +78,15 @@ set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(cluster_size)     20
 set cts(cluster_diameter) 40
-set cts(hold_margin)      0.020
+# Margins are in the library's unit, ps.
+set cts(hold_margin)      10
+set cts(clock_slew_target) 50
+
+# ECO ON THE ROUTED DATABASE
+# Hold keeps a margin for the few ps that flat timing finds worse than the
+# block alone.
+set eco(setup_margin) 5
+set eco(hold_margin)  10
 
 # THRESHOLD VOLTAGE
 set vt(max_share)      0.27

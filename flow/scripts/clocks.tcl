@@ -50,3 +50,42 @@ proc attach_macro_clocks {detached} {
     puts "macro [$inst getName] on [$leaf_net getName] ([format %.1f [ord::dbu_to_microns $best_distance]] um)"
   }
 }
+
+# CLOCK SLEW
+# A clock driver whose output slew at the slow corner is over the target
+# (a leaf buffer with a wide cluster, or a clock gate from the RTL, which is
+# the smallest of its family) moves up its family, one size a pass.
+proc upsize_slow_clock_drivers {target} {
+  set families {
+    {BUFx4_ASAP7_75t_ BUFx8_ASAP7_75t_ BUFx12_ASAP7_75t_ BUFx16f_ASAP7_75t_}
+    {ICGx1_ASAP7_75t_ ICGx2_ASAP7_75t_ ICGx3_ASAP7_75t_ ICGx4_ASAP7_75t_ ICGx5_ASAP7_75t_}
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      set flavour [string range $master [string last _ $master]+1 end]
+      set base [string range $master 0 end-[string length $flavour]]
+      foreach family $families {
+        set index [lsearch -exact $family $base]
+        if {$index < 0 || $index == [llength $family] - 1} {
+          continue
+        }
+        set output [expr {[string match ICG* $base] ? "GCLK" : "Y"}]
+        set pin [get_pins -quiet [$inst getName]/$output]
+        if {$pin eq "" || !([string match ICG* $base] || [string match clkbuf_* [$inst getName]])} {
+          continue
+        }
+        if {[get_property $pin slew_max] > $target} {
+          replace_cell [$inst getName] [lindex $family $index+1]$flavour
+          incr moved
+        }
+      }
+    }
+    puts "clock slew pass $pass: $moved drivers sized up"
+    if {$moved == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
