@@ -134,6 +134,10 @@ module ska_tb;
   int       core_reset_age = 0;
   int       ring_reset_age = 0;
   longint   core_release = 0;
+  // The port registers hold random values from power-on until the first core
+  // reset has reached them (RESET_SETTLE cycles); the bench reads no output
+  // before that.
+  bit       port_settled = 0;
   bit       range_open = 0;
   longint   range_accept = 0;
   int       range_tag = 0;
@@ -214,8 +218,10 @@ module ska_tb;
     // resets
     if (!core_rst_n) begin
       core_reset_age++;
-      if (core_reset_age == RESET_SETTLE)
+      if (core_reset_age == RESET_SETTLE) begin
         drop_outstanding();
+        port_settled = 1;
+      end
     end else if (core_reset_age != 0) begin
       core_reset_age = 0;
       core_release = cycle;
@@ -228,7 +234,7 @@ module ska_tb;
       ring_reset_age = 0;
 
     // responses
-    if (rsp_valid) begin
+    if (rsp_valid && port_settled) begin
       if (!core_rst_n && core_reset_age > RESET_SETTLE)
         fail("rsp_valid during core reset");
       else
@@ -257,7 +263,7 @@ module ska_tb;
     end
 
     // req_ready rules
-    if (req_ready) begin
+    if (req_ready && port_settled) begin
       if (!core_rst_n && core_reset_age > RESET_SETTLE)
         fail("req_ready during core reset");
       if (core_rst_n && cycle - core_release <= INIT_CYCLES)

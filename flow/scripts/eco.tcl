@@ -11,14 +11,7 @@ prepare_timing
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  foreach c $::corners {
-    read_spef -corner $c $spef
-  }
-}
+source [file dirname [info script]]/routed.tcl
 
 proc report_round {label} {
   puts "== $label"
@@ -31,7 +24,7 @@ proc report_round {label} {
 # Nets that the resizer touches are estimated from placement; the others keep
 # their extracted parasitics.
 estimate_parasitics -placement
-extract_routed [file rootname $::env(STAGE_OUT)]_before.spef
+extract_routed $::env(STAGE_IN) [file rootname $::env(STAGE_OUT)]_before.spef
 report_round "before the ECO (extracted)"
 
 # SNAPSHOT
@@ -107,6 +100,6 @@ check_antennas
 set_thread_count 4
 
 # RESULT
-extract_routed [file rootname $::env(STAGE_OUT)].spef
-report_round "after the ECO (extracted)"
 save_stage
+extract_routed $::env(STAGE_OUT) [file rootname $::env(STAGE_OUT)].spef
+report_round "after the ECO (extracted)"

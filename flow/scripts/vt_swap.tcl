@@ -6,13 +6,8 @@ set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $::env(STAGE_OUT)].spef
-write_spef $spef
-foreach c $corners {
-  read_spef -corner $c $spef
-}
+source [file dirname [info script]]/routed.tcl
+extract_routed $::env(STAGE_IN) [file rootname $::env(STAGE_OUT)].spef
 
 # SHARE
 # SLVT cells with the most setup slack move to the LVT cell of the same
