@@ -134,8 +134,8 @@ of the top-level testbench), a model or a run.
      - high
      - A miss with no free way gets an entry of its own line in WAIT, so later
        requests park behind it.
-     - message model; bench ``misses`` (CASE R3b, five misses to one set; the exact
-       sequence with a later fill released first has no bench case yet)
+     - message model; bench ``misses`` (CASE R3b, five misses to one set;
+       CASE S3, the request offered as a held fill frees a way)
    * - S4
      - With dirty victims each miss needs a fill and a write-back entry, so
        credits of one entry a request run the IFT out.
@@ -149,7 +149,8 @@ of the top-level testbench), a model or a run.
      - high
      - Each op's tag change is registered at the end of its cycle 8 and
        applied to the tag check of the op two slots behind.
-     - pipeline model; no bench case yet
+     - pipeline model; bench ``order`` (CASE S5, a store up to six slots
+       ahead of the miss, in every slice)
    * - S6
      - Two flipped bits in a dirty way's tag field make a fetch of that line
        miss and fill old keys with a good status.

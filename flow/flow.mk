@@ -82,6 +82,14 @@ $(FLOW_BUILD)/$(1)/stamps/gds: $(FLOW_BUILD)/$(1)/6_1_final.odb flow/scripts/gds
 	$$(call flow_digest,$$@,$(FLOW_BUILD)/$(1)/6_1_final.odb flow/scripts/gds.sh $(3))
 endef
 
+# PICTURE OF THE LAYOUT
+# $(1) level
+define flow_picture
+$(FLOW_BUILD)/$(1)/reports/routed.png: $(FLOW_BUILD)/$(1)/$(1).gds flow/scripts/gds_picture.py
+	@mkdir -p $$(@D)
+	@klayout -zz -rd gds=$$< -rd png=$$@ -r flow/scripts/gds_picture.py
+endef
+
 # SLICE
 $(eval $(call flow_synth,ska_slice,FLOW_SLICE_RTL,SLICE_RTL))
 $(eval $(call flow_stage,ska_slice,2_1_floorplan,$(FLOW_SLICE)/1_synth.v,floorplan.tcl))
@@ -101,6 +109,7 @@ $(eval $(call flow_stage,ska_slice,5_3_eco,$(FLOW_SLICE)/5_2_route.odb,eco.tcl,c
 $(eval $(call flow_stage,ska_slice,5_4_vt,$(FLOW_SLICE)/$(if $(filter 1,$(FLOW_ECO)),5_3_eco,5_2_route).odb,vt_swap.tcl,constraints/ska_slice.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_slice,6_1_final,$(FLOW_SLICE)/5_4_vt.odb,finish.tcl))
 $(eval $(call flow_gds,ska_slice))
+$(eval $(call flow_picture,ska_slice))
 
 # ABSTRACT
 # The top is built from the routed slice; checks that stop at placement take
@@ -148,6 +157,7 @@ $(eval $(call flow_stage,ska_top,5_3_eco,$(FLOW_TOP)/5_2_route.odb,eco.tcl,const
 $(eval $(call flow_stage,ska_top,5_4_vt,$(FLOW_TOP)/$(if $(filter 1,$(FLOW_ECO)),5_3_eco,5_2_route).odb,vt_swap.tcl,constraints/ska_top.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_top,6_1_final,$(FLOW_TOP)/5_4_vt.odb,finish.tcl,,$(FLOW_TOP_ENV)))
 $(eval $(call flow_gds,ska_top,$(abspath $(FLOW_SLICE)/ska_slice.lef),$(FLOW_SLICE)/ska_slice.gds))
+$(eval $(call flow_picture,ska_top))
 
 # REPORTS
 # $(1) level, $(2) environment
@@ -168,7 +178,7 @@ $(eval $(call flow_report,ska_slice))
 $(eval $(call flow_report,ska_top,$(FLOW_TOP_ENV)))
 
 # TARGETS
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-gds top-synth top-floorplan top-place top-gds
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-gds slice-picture top-synth top-floorplan top-place top-gds top-picture
 slice-synth: $(FLOW_SLICE)/1_synth.v
 slice-floorplan: $(FLOW_SLICE)/2_5_scan.odb
 slice-place: $(FLOW_SLICE)/reports/summary.txt $(FLOW_SLICE)/reports/placed.png
@@ -177,6 +187,8 @@ top-synth: $(FLOW_TOP)/1_synth.v
 top-floorplan: $(FLOW_TOP)/2_5_scan.odb
 top-place: $(FLOW_TOP)/reports/summary.txt $(FLOW_TOP)/reports/placed.png
 slice-gds: $(FLOW_SLICE)/ska_slice.gds
+slice-picture: $(FLOW_SLICE)/reports/routed.png
+top-picture: $(FLOW_TOP)/reports/routed.png
 top-gds: $(FLOW_TOP)/ska_top.gds
 
 # CHECKS

@@ -155,6 +155,27 @@ before the tree is from the placer's routability estimate.
      - 32,301
      - not recorded
 
+   * - slice-margin10
+     - slice
+     - detailed route, Vt recovery, fill, GDS; full sign-off run
+     - -35.8
+     - -1.86
+     - +2.4 ps
+     - 0
+     - 0 (router); 17,936 (sign-off deck, 46 of 228 windows)
+     - 35,218
+     - 5,004
+   * - top-first-route
+     - top
+     - global route (stopped in hold repair)
+     - -148.7
+     - -1.12
+     - -111.9 ps before repair
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+
 Records, in this folder:
 
 - Slice: threshold voltage order
@@ -164,3 +185,5 @@ Records, in this folder:
 - RTL as the synthesis front end reads it
 - Slice: first clock tree and global route
 - Slice: first sign-off timing on the routed slice
+- Slice: first full sign-off run
+- Top: first clock tree and global route on the routed slice's views

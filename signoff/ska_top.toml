@@ -47,3 +47,13 @@ lib = { slow = "build/ska_slice/ska_slice_SS.lib", typical = "build/ska_slice/sk
 module = "ska_slice_pipeline"
 text = ["end else if (s7_op.spare_macro <= 3'd4) begin"]
 reason = "the copy sequencer ignores a SPARE_CMD whose macro code is above 4, so no copy op reaches a slice with such a code"
+
+# SCAN
+# The chains are stitched after placement, through the top's own segment and
+# the slices in ring order; the RTL holds the scan ports, with the outputs
+# tied low. Functional mode holds the scan enable low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after placement; the shift simulation of make check-scan-shift tests shift mode"

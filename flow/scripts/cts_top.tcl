@@ -99,7 +99,46 @@ puts "tree nets: $tree_nets"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter)
-attach_macro_clocks $detached
+
+# SRAM BRANCH
+# The spare banks stand in the north strip, about 100 um from the nearest leaf
+# of the top's register tree; hung on that leaf, they made it slow enough to
+# fail hold on its own registers. They get a branch of their own from the tap
+# instead, a buffer beside each clock pin, delayed below to the registers.
+set bank_root_net [add_buffer clkbank_root $cts(trunk_buffer) $root_x [expr {$tree_y + 4 * $row_height}] $top_net]
+set bank_pins {}
+foreach entry $detached {
+  lassign $entry inst pin_name net_name
+  set pin [$inst findITerm $pin_name]
+  lassign [$pin getAvgXY] found px py
+  set box [$inst getBBox]
+  if {$px - [$box xMin] < [$box xMax] - $px} {
+    set bx [expr {[um [$box xMin]] - $cts(macro_buffer_offset)}]
+  } else {
+    set bx [expr {[um [$box xMax]] + $cts(macro_buffer_offset)}]
+  }
+  set leaf_net [add_buffer clkbank_[llength $bank_pins] $cts(root_buffer) $bx [um $py] $bank_root_net]
+  $pin connect $leaf_net
+  lappend bank_pins "[$inst getName]/$pin_name"
+  puts "macro [$inst getName] on [$leaf_net getName]"
+}
+
+# Puts one more chain buffer ahead of driver; returns the new buffer.
+proc add_chain_buffer {driver name master step} {
+  set block [ord::get_db_block]
+  set in_net [[$driver findITerm A] getNet]
+  set link [odb::dbNet_create $block ${name}_net]
+  $link setSigType CLOCK
+  set extra [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [$driver getLocation] cx cy
+  $extra setLocation [expr {$cx + $step * [ord::microns_to_dbu 0.6]}] $cy
+  $extra setPlacementStatus PLACED
+  [$driver findITerm A] disconnect
+  [$extra findITerm A] connect $in_net
+  [$extra findITerm Y] connect $link
+  [$driver findITerm A] connect $link
+  return $extra
+}
 
 # BALANCE
 # The blocks' registers sit the block's own insertion delay (from its view)
@@ -126,33 +165,41 @@ proc mean_arrival {pins} {
 }
 set top_clock_pins {}
 foreach pin [all_registers -clock $cts(clock_port) -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne $floorplan(block_master)} {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {$ref ne $floorplan(block_master) && $ref ne $macros(master)} {
     lappend top_clock_pins $pin
   }
 }
 set block_clock_pins [lmap entry $pins_x {get_pins [[[lindex $entry 1] getInst] getName]/$cts(clock_port)}]
-set chain 0
-while 1 {
-  set target [expr {[mean_arrival $block_clock_pins] + $block_latency}]
-  set mean [mean_arrival $top_clock_pins]
-  puts [format "top registers %.1f ps, block registers %.1f ps, chain %d" $mean $target $chain]
-  if {$target - $mean < $cts(balance_step) / 2 || $chain >= $cts(max_chain)} {
-    break
+# Adds chain buffers ahead of driver until the pins' mean arrival is within
+# half a step of the target's (a script giving the target in ps).
+proc balance_branch {label driver prefix pins target_script} {
+  set chain 0
+  while {[llength $pins] > 0} {
+    set target [uplevel #0 $target_script]
+    set mean [mean_arrival $pins]
+    puts [format "%s %.1f ps, target %.1f ps, chain %d" $label $mean $target $chain]
+    if {$target - $mean < $::cts(balance_step) / 2 || $chain >= $::cts(max_chain)} {
+      break
+    }
+    incr chain
+    add_chain_buffer $driver $prefix$chain $::cts(chain_buffer) $chain
+    estimate_parasitics -placement
   }
-  incr chain
-  set in_net [[$chain_driver findITerm A] getNet]
-  set link [odb::dbNet_create $block clktrunk_chain${chain}_net]
-  $link setSigType CLOCK
-  set extra [odb::dbInst_create $block [$db findMaster $cts(chain_buffer)] clktrunk_chain$chain]
-  lassign [$chain_driver getLocation] cx cy
-  $extra setLocation [expr {$cx + $chain * [ord::microns_to_dbu 0.6]}] $cy
-  $extra setPlacementStatus PLACED
-  [$chain_driver findITerm A] disconnect
-  [$extra findITerm A] connect $in_net
-  [$extra findITerm Y] connect $link
-  [$chain_driver findITerm A] connect $link
-  estimate_parasitics -placement
 }
+balance_branch "top registers" $chain_driver clktrunk_chain $top_clock_pins \
+  {expr {[mean_arrival $block_clock_pins] + $block_latency}}
+
+# The banks' branch is delayed until their clock pins arrive with the top's
+# registers.
+set bank_clock_pins {}
+foreach pin [all_registers -clock $cts(clock_port) -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $macros(master)} {
+    lappend bank_clock_pins $pin
+  }
+}
+balance_branch "banks" [$block findInst clkbank_root] clkbank_chain $bank_clock_pins \
+  {mean_arrival $top_clock_pins}
 
 # REPAIR
 repair_clock_nets

@@ -6,12 +6,8 @@ source [file dirname [info script]]/load.tcl
 # incremental global and detailed route of the nets whose pins changed or
 # moved. The rest of the wiring stays as routed.
 
-set ::clock_tree_built 1
-prepare_timing
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
 source [file dirname [info script]]/routed.tcl
+prepare_routed_timing
 
 proc report_round {label} {
   puts "== $label"
@@ -75,6 +71,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router can find no access point on a pin beside a new or moved cell,
+# though its net was not touched (DRT-1231): the nets of every cell within
+# the halo of a changed one are routed again too.
+# Halo: 1 um along the row, 0.3 um (one row) across.
+set halo_x [ord::microns_to_dbu 1.0]
+set halo_y [ord::microns_to_dbu 0.3]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach halo $boxes {
+    lassign $halo x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+puts "eco: $neighbours cells within the halo of a changed one"
+
 # Nets whose driver or loads were removed by the repair also lose their wires.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {

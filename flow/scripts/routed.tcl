@@ -1,3 +1,13 @@
+# TIMING OF A ROUTED DATABASE
+# Propagated clocks and the constraints after the tree; setup from the scan
+# enable is timed by the shift constraints only.
+proc prepare_routed_timing {} {
+  set ::clock_tree_built 1
+  prepare_timing
+  set_false_path -setup -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+
 # PARASITICS OF A ROUTED DATABASE
 # The routed wires are extracted in a session of their own (extract.tcl) and
 # read here from SPEF. Extraction in a session leaves its RC network in the

@@ -1,12 +1,9 @@
 source [file dirname [info script]]/load.tcl
 
-set ::clock_tree_built 1
-prepare_timing
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+source [file dirname [info script]]/routed.tcl
+prepare_routed_timing
 
 # PARASITICS
-source [file dirname [info script]]/routed.tcl
 extract_routed $::env(STAGE_IN) [file rootname $::env(STAGE_OUT)].spef
 
 # SHARE

@@ -81,6 +81,9 @@ set cts(cluster_diameter) 40
 # Margins are in the library's unit, ps.
 set cts(hold_margin)      10
 set cts(clock_slew_target) 50
+# The spare banks' own clock buffers stand this far (um) outside the macro,
+# beside its clock pin.
+set cts(macro_buffer_offset) 4.0
 
 # ECO ON THE ROUTED DATABASE
 # Hold keeps a margin for the few ps that flat timing finds worse than the

@@ -10,11 +10,16 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 
 ![ska_top after placement: four slices in a row, the spare banks at the centre of the north strip](runs/ska_top_placed.png)
 
-The design is **not signed off**. Both levels are synthesised and placed at
-1.0 GHz. The slice is routed to GDS (run `slice-route`: no router or antenna
-violation, setup -38.9 ps and hold -4.2 ps on the flow's own extraction,
-SLVT 27.0%). The top is placed only, and no level has been through the full
-sign-off run yet (see Open items).
+The design is **not signed off**. The slice is routed to GDS and has been
+through its first complete sign-off run (run `slice-margin10`, record "Slice:
+first full sign-off run"): 16 checks passed and 12 failed, among them setup
+(-35.8 ps at SS), clock slew on one leaf, and routing and DRC faults that came
+from the Vt stage dropping the router's patches. The flow and the bench have
+been mended for several of those since (see Open items). The top's first
+pass on the routed slice's views reached global route and was stopped in hold
+repair (record "Top: first clock tree and global route on the routed slice's
+views"); the top has no routed database, GDS or sign-off run yet, so the
+project's flat timing, skew and insertion checks have not run either.
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
 plan (RTL freeze).
@@ -29,17 +34,22 @@ records are in `runs/` under the titles given.
 | hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | bench `workload` |
 | key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | bench `latency`, `spare` |
 | slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
-| top setup slack at placement (slices by their views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
-| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 29,125 synthesised, 30,259 placed | `slice-key-mux` (record "Slice: sizing the in-flight table") |
-| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 26,361 placed | `top-key-mux` |
-| cells as placed, both levels (plan about 111,000) | | 147,397 | slice x 4 + top |
-| SLVT share per level | at most 28% | slice 27.0% routed (29.7% before Vt recovery), top 21.4% placed | `slice-route` (Vt recovery stage); `checks/level_views.tcl` on the placed top |
-| core_clk skew across both levels | 100 ps | not measured | no clock tree yet |
-| core_clk insertion delay | 595 ps | not measured | no clock tree yet |
-| static IR drop per rail | slice 1.0%, top 2.0% | not measured | not routed |
+| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup -35.8 ps at SS (233 endpoints), hold +2.4 ps at FF | `slice-margin10` (record "Slice: first full sign-off run") |
+| top setup slack at placement (slices by their placed views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
+| top setup slack at global route (slices by their routed views) | at least 0 | -148.7 ps, request lines to the far slice | `top-first-route` |
+| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 29,120 synthesised, 35,218 routed | `slice-margin10` |
+| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,681 synthesised | `top-first-route` |
+| cells, both levels (plan about 111,000) | | 140,872 in the four routed slices; the top's own not routed yet (26,361 placed) | `slice-margin10`, `top-key-mux` |
+| SLVT share per level | at most 28% | slice 27.0% routed | `slice-margin10` (Vt recovery stage) |
+| core_clk skew across both levels | 100 ps | not measured | the top is not routed |
+| core_clk insertion delay | 595 ps | about 575 ps at SS by the top's clock stage (placement parasitics), not measured flat | `top-first-route` |
+| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.43% | `slice-margin10` |
+| slice power on the workload, SS | | 42.8 mW, 29.1 mW of it in the SRAM macros | `slice-margin10` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
-| flat timing, four contexts | no negative slack | not run on routed views | `make check-flat-timing` |
-| mutants caught, all modules and control | 85% and 70% | top 27 of 30 and 15 of 20, slice 26 of 30 and 14 of 20 (runs tbh_mut_top, tbh_mut_slice); coverage 100% of lines, 99.8% (top) and 99.7% (slice) of branches | `signoff run --only mutants` (pending) |
+| flat timing, four contexts | no negative slack | not run | needs the routed top |
+| mutants caught, all modules and control | 85% and 70% | slice 86.7% and 70.0% (`slice-margin10`); top 27 of 30 and 15 of 20 (run tbh_mut_top, commit 1cbcdc7) | `signoff run --only mutants` |
+| coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
+| bench on the synthesised and final netlists | every run passes | 24 of 24 runs pass at the slice (after the bench's power-on fix) | `signoff run --only gatesim` (run fix_slice) |
 
 ## Requirements
 
@@ -54,12 +64,12 @@ The test command, run by CI on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-slice's flow through global placement with its checks (unconstrained
-endpoints, constraints that match nothing, illegal macros, unconnected
-supplies), `signoff run --early` on the placed slice and the synthesised top,
-and the floorplan and scan check on the placed slice, which is also shown to
-fail on two bad settings.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the slice's flow through global placement with its checks
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), `signoff run --early` on the placed slice and the
+synthesised top, and the floorplan and scan check on the placed slice, which
+is also shown to fail on two bad settings.
 
 Other targets:
 
@@ -67,7 +77,8 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models at their sizes (about 4 minutes) |
 | `make slice-place`, `make top-place` | synthesis through detailed placement of a level |
-| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, Vt recovery, fill and GDS |
+| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, Vt recovery, fill and GDS; `FLOW_ECO=1` adds the ECO stage on the routed database (setup, hold and slew repair, incremental route) ahead of Vt recovery |
+| `make slice-picture`, `make top-picture` | a picture of the level's GDS (`runs/ska_slice_routed.png` is one) |
 | `make slice-abstract` | the slice's LEF and Liberty (SS, TT, FF) for the top, from the routed slice |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the project's checks on the routed netlists |
 | `make check-four-state` | Icarus four-state reset simulation of the top |
@@ -95,31 +106,56 @@ stage when the content of its inputs changes.
 
 ## Open items
 
-- The full `signoff run` at both levels, and the top's clock tree, routing
-  and GDS; skew, insertion delay, IR drop, DRC and LVS are therefore not
-  measured, nor flat timing on routed views. `make signoff` has not yet run
-  to its end, so its duration is not known.
-- The routed slice misses setup by 38.9 ps (TNS -4.7 ns) and hold by 4.2 ps
-  on the flow's own extraction (record "Slice: first clock tree and global
-  route"); no ECO stage has run on it yet.
-- Coverage passes (100% of lines at both levels, 99.8% and 99.7% of
-  branches) but does not run in CI yet. The remaining branch is the scrub of
-  an uncorrectable word in a clean way, reachable but without a case.
-- The slice after its clock tree (run `slice-cts`): worst setup slack +1.9 ps
-  and worst hold -3.3 ps over the slow and fast corners together, with 1,428
-  hold buffers, from the flow's own report with placement parasitics.
-- The top's designed clock tree (entry buffer, H-tree to the four slice clock
-  pins, balanced tap for its own registers) has run only against the placed
-  slice's views, whose unbuffered clock pin (1.9 pF) made the comparison
-  meaningless and hold repair run out of buffers; it waits for the routed
-  slice's views.
-- The slice is 26% over its cell estimate and the total as placed is about
-  147,000 cells against about 111,000 (record "Slice: sizing the in-flight
-  table").
-- No gate-level simulation has run yet; a front-end fault in the RTL as
-  synthesis reads it was found only by the mutant check's run with no mutant
-  on (record "RTL as the synthesis front end reads it").
+Slice, from its first full sign-off run (`slice-margin10`) and the runs after
+it:
+
+- Setup misses by 35.8 ps at SS (233 endpoints, TNS -1.87 ns), on the cycle 7
+  to cycle 8 data-code path; 4 pins exceed the 0.32 ns slew limit at SS; 5
+  register clock pins of one IFT leaf have 70.2 ps of clock slew at TT
+  (limit 60). The ECO stage that repairs these on the routed database
+  (`FLOW_ECO=1`) is new: its first run failed in detailed route (DRT-1231, a
+  pin without access beside a new cell), and it now routes again the nets of
+  every cell within 1 um of a changed one. It is off by default until a run
+  of it has passed sign-off.
+- Routing, DRC and LVS faults (min-area, V1 enclosure, corner spacing; about
+  23,000 router-rule markers, 17,936 deck markers, 8 M2 pieces missing from
+  the GDS) came from the Vt stage, which extracted parasitics in its own
+  session and then wrote the database: extraction drops the router's
+  patches. Extraction now runs in a separate session; on the slice built so,
+  routing and lvs pass (run `vtfix_slice`, record "Slice: first full
+  sign-off run").
+- rtl: 118 registers of the IFT (entry 1's state and write-back buffer) are
+  reported as differing from the RTL, with 350 registers of the IFT unmatched
+  after synthesis merged them; equiv (final against synthesised netlist)
+  passes, and the bench passes on both netlists. Not yet analysed.
+- record: `runs/signoff.csv` has no row yet; it is written by a run with
+  `--record` once the figures settle.
+
+Top:
+
+- The top has no routed database, GDS or sign-off run. Its first pass was
+  stopped in hold repair at global route: the spare banks' clock pins hung
+  on a register leaf about 100 um away made that leaf slow. The clock stage
+  now gives the banks a branch of their own, delayed to the registers; that
+  change has run only as a trial of the clock stage.
+- Setup at global route misses by 148.7 ps on the request lines to the far
+  slice.
+- Without the routed top, the project's flat timing in four contexts, skew
+  and insertion delay across both levels, and the scan shift and four-state
+  simulations on the routed netlists (`make signoff-checks`) have not run,
+  and `make signoff` has not run to its end, so its duration is not known.
+- Structure, crossings and the other logic checks of the top have not run
+  on a routed top; the slice's entries for scan, the ring node's crossings and
+  unused port bits were added after its first run.
+
+Plan and flow:
+
+- The slice is 26% over its cell estimate (record "Slice: sizing the
+  in-flight table").
 - The slice constraint file holds its first budgets (60% outside); it has not
   been rebudgeted from flat timing with extracted parasitics.
-- CI takes well over its 20-minute aim, mostly in building the bench twice
-  and drawing mutants at both levels.
+- Detailed routing of the slice took 51 minutes on 8 threads (13,438
+  violations after the first pass), twice the previous run, after hold repair
+  with 10 ps of margin added 4,181 buffers at the clock stage.
+- CI takes well over its 20-minute aim, mostly in building the bench twice,
+  coverage and drawing mutants at both levels.
