@@ -88,5 +88,8 @@ Each is ``signoff run signoff/ska_slice.toml --only ...`` with its own
   20, as before.
 - ``vtfix_slice`` (routing, drc, lvs; the slice after its Vt stage was run
   again with the extraction in a session of its own, at commit ``162189f``,
-  ECO stage off): routing passes 6 of 6 and lvs 7 of 7, gds/wires included,
-  so the 8 missing M2 pieces were patches too.
+  ECO stage off): routing passes 6 of 6, drc 3 of 3 (46 of 228 windows)
+  and lvs 7 of 7, gds/wires included, so the 8 missing M2 pieces were
+  patches too.
+- ``mut_top`` (the top's mutants, with the bench's power-on fix): 28 of 30
+  and 15 of 20.

@@ -47,7 +47,7 @@ records are in `runs/` under the titles given.
 | slice power on the workload, SS | | 42.8 mW, 29.1 mW of it in the SRAM macros | `slice-margin10` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
 | flat timing, four contexts | no negative slack | not run | needs the routed top |
-| mutants caught, all modules and control | 85% and 70% | slice 86.7% and 70.0% (`slice-margin10`); top 27 of 30 and 15 of 20 (run tbh_mut_top, commit 1cbcdc7) | `signoff run --only mutants` |
+| mutants caught, all modules and control | 85% and 70% | slice 86.7% and 70.0% (`slice-margin10`, again in run mut_slice); top 93.3% and 75.0% (run mut_top), both with the bench's power-on fix | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
 | bench on the synthesised and final netlists | every run passes | 24 of 24 runs pass at the slice (after the bench's power-on fix) | `signoff run --only gatesim` (run fix_slice) |
 
@@ -122,8 +122,8 @@ it:
   the GDS) came from the Vt stage, which extracted parasitics in its own
   session and then wrote the database: extraction drops the router's
   patches. Extraction now runs in a separate session; on the slice built so,
-  routing and lvs pass (run `vtfix_slice`, record "Slice: first full
-  sign-off run").
+  routing, drc (46 of 228 windows) and lvs pass (run `vtfix_slice`, record
+  "Slice: first full sign-off run").
 - rtl: 118 registers of the IFT (entry 1's state and write-back buffer) are
   reported as differing from the RTL, with 350 registers of the IFT unmatched
   after synthesis merged them; equiv (final against synthesised netlist)
