@@ -165,6 +165,16 @@ before the tree is from the placer's routability estimate.
      - 0 (router); 17,936 (sign-off deck, 46 of 228 windows)
      - 35,218
      - 5,004
+   * - slice-eco
+     - slice
+     - ECO round on the routed database, Vt recovery, fill, GDS
+     - -17.4
+     - -0.52
+     - +8.9 ps
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
    * - top-first-route
      - top
      - global route (stopped in hold repair)
@@ -187,3 +197,4 @@ Records, in this folder:
 - Slice: first sign-off timing on the routed slice
 - Slice: first full sign-off run
 - Top: first clock tree and global route on the routed slice's views
+- Slice: first ECO round on the routed database

@@ -1,0 +1,48 @@
+Slice: first ECO round on the routed database
+=============================================
+
+Run ``slice-eco`` took the routed database of run ``slice-margin10`` (the
+same ``5_2_route.odb``) through the ECO stage (``FLOW_ECO=1``, ``eco.tcl``
+at commit ``c8436fe``), then the Vt stage, fill, GDS and the views.
+
+First two attempts
+------------------
+
+- With the extraction in the ECO's own session, the router found 1.29
+  million violations in its first pass over the kept wiring and was stopped.
+  Trials on the unchanged routed database showed the cause: a detailed route
+  alone found 27 violations in its first pass, and one after a global route
+  start and end also 27, but one after ``extract_parasitics`` found 538,332.
+  The extraction now runs in a session of its own (``extract.tcl``).
+- The next run stopped in detailed route on DRT-1231, a flop's SE pin with no
+  access point beside a new cell, on a net that was not touched. The stage
+  now routes again the nets of every cell within 1 um (along the row) and
+  0.3 um (across) of a changed one.
+
+The round
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures (flow's own extraction)
+   * - before
+     - setup -35.8 ps, TNS -1.86 ns, hold +2.4 ps; 4 pins over 0.32 ns slew
+   * - repair
+     - 2 buffers for slew, 17 buffers and 47 resized cells for setup (the
+       repair's own estimate +5.2 ps), 210 hold buffers with 10 ps of
+       margin; 276 cells new, resized or moved, 4,636 cells within the halo,
+       7,883 nets routed again
+   * - detailed route
+     - 37 min on 8 threads: 14,832 violations after the first pass, 697 after
+       the third, 0 at the end; 0 antenna violations
+   * - after
+     - setup -17.4 ps, TNS -0.52 ns, hold +8.9 ps; 1 pin over slew (0.335 ns)
+   * - Vt recovery
+     - 61 cells moved, SLVT 27.0%
+
+The round halved the setup miss but did not close it: rerouting 7,883 nets
+moved the parasitics of paths that the repair had judged met. The halo is
+wide for what it guards against (one pin in the earlier run). The stage
+stays off by default until a round passes sign-off.

@@ -113,10 +113,10 @@ it:
   to cycle 8 data-code path; 4 pins exceed the 0.32 ns slew limit at SS; 5
   register clock pins of one IFT leaf have 70.2 ps of clock slew at TT
   (limit 60). The ECO stage that repairs these on the routed database
-  (`FLOW_ECO=1`) is new: its first run failed in detailed route (DRT-1231, a
-  pin without access beside a new cell), and it now routes again the nets of
-  every cell within 1 um of a changed one. It is off by default until a run
-  of it has passed sign-off.
+  (`FLOW_ECO=1`) is new. Its first full round (run `slice-eco`, record
+  "Slice: first ECO round on the routed database") routed clean and took
+  setup to -17.4 ps (TNS -0.52 ns) and hold to +8.9 ps, with one pin left
+  over slew. It is off by default until a round passes sign-off.
 - Routing, DRC and LVS faults (min-area, V1 enclosure, corner spacing; about
   23,000 router-rule markers, 17,936 deck markers, 8 M2 pieces missing from
   the GDS) came from the Vt stage, which extracted parasitics in its own
