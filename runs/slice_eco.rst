@@ -2,8 +2,9 @@ Slice: first ECO round on the routed database
 =============================================
 
 Run ``slice-eco`` took the routed database of run ``slice-margin10`` (the
-same ``5_2_route.odb``) through the ECO stage (``FLOW_ECO=1``, ``eco.tcl``
-at commit ``c8436fe``), then the Vt stage, fill, GDS and the views.
+same ``5_2_route.odb``) through the ECO stage (``FLOW_ECO=1``; the flow of
+commit ``162189f`` with the halo that commit ``c8436fe`` added to
+``eco.tcl``), then the Vt stage, fill, GDS and the views.
 
 First two attempts
 ------------------
