@@ -4,10 +4,9 @@ FLOW_VT       ?= SLVT LVT RVT
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_OPENROAD ?= openroad
 FLOW_ROUTE_THREADS ?= 8
-# The ECO stage on the routed database (5_3_eco) is left out until its
-# detailed route works incrementally: in its first run the router found 1.29
-# million violations in its first pass over the kept wiring.
-FLOW_ECO ?= 0
+# The ECO stage on the routed database (5_3_eco) runs ahead of Vt recovery;
+# FLOW_ECO=0 leaves it out.
+FLOW_ECO ?= 1
 FLOW_SETTINGS ?= flow/settings
 FLOW_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
