@@ -56,6 +56,7 @@ Sign-off on the round
 of 228 windows), lvs 7 of 7, parasitics and corners pass; setup -17.3 ps at
 SS (``u_read_stages.local_tag`` to ``u_pipeline.s7_data_code``, 96 of 12,972
 endpoints, TNS -0.516 ns), hold met at every corner; electrical fails with
-22 pins at up to 0.335 ns of slew at FF (limit 0.32). The clocks, sdc,
-constrained and exceptions checks of that run had not finished when these
-figures were taken. On these figures the ECO stage is now on by default.
+22 pins at up to 0.335 ns of slew at FF (limit 0.32); clocks fails with
+76.0 ps of clock slew at TT on the same 5 pins of one IFT leaf (70.2 ps
+before the round; limit 60); sdc, constrained and exceptions pass. On these
+figures the ECO stage is now on by default.

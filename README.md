@@ -118,7 +118,8 @@ it:
   setup to -17.4 ps (TNS -0.52 ns) and hold to +8.9 ps; sign-off's rerun of
   timing, routing, drc and lvs on it (run `eco_slice`) gives setup -17.3 ps
   at SS (96 endpoints), hold met, 22 pins at up to 0.335 ns of slew at FF
-  (limit 0.32), and routing, drc and lvs clean. The stage is now on by
+  (limit 0.32), 76.0 ps of clock slew on the IFT leaf, and routing, drc
+  and lvs clean. The stage is now on by
   default (`FLOW_ECO=0` leaves it out).
 - Routing, DRC and LVS faults (min-area, V1 enclosure, corner spacing; about
   23,000 router-rule markers, 17,936 deck markers, 8 M2 pieces missing from
