@@ -4,9 +4,12 @@ FLOW_VT       ?= SLVT LVT RVT
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_OPENROAD ?= openroad
 FLOW_ROUTE_THREADS ?= 8
-# The ECO stage on the routed database (5_3_eco) runs ahead of Vt recovery;
-# FLOW_ECO=0 leaves it out.
+# ECO rounds on the routed database run ahead of Vt recovery: FLOW_ECO
+# counts them. One (5_3_eco) by default; 2 adds the second (5_3_eco2); 0
+# leaves both out.
 FLOW_ECO ?= 1
+FLOW_ECO_SCRIPTS = flow/scripts/extract.tcl flow/scripts/routed.tcl flow/scripts/eco_round.tcl
+FLOW_ECO_LAST = $(if $(filter 2,$(FLOW_ECO)),5_3_eco2,$(if $(filter 1,$(FLOW_ECO)),5_3_eco,5_2_route))
 FLOW_SETTINGS ?= flow/settings
 FLOW_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
@@ -104,8 +107,9 @@ FLOW_BOTH_CORNERS = CORNERS="SS FF"
 $(eval $(call flow_stage,ska_slice,4_1_cts,$(FLOW_SLICE)/3_2_detail.odb,cts.tcl,constraints/ska_slice.func.sdc flow/scripts/clocks.tcl,$(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_slice,5_1_grt,$(FLOW_SLICE)/4_1_cts.odb,global_route.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_SLICE)/reports))
 $(eval $(call flow_stage,ska_slice,5_2_route,$(FLOW_SLICE)/5_1_grt.odb,detail_route.tcl,,ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
-$(eval $(call flow_stage,ska_slice,5_3_eco,$(FLOW_SLICE)/5_2_route.odb,eco.tcl,constraints/ska_slice.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
-$(eval $(call flow_stage,ska_slice,5_4_vt,$(FLOW_SLICE)/$(if $(filter 1,$(FLOW_ECO)),5_3_eco,5_2_route).odb,vt_swap.tcl,constraints/ska_slice.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_slice,5_3_eco,$(FLOW_SLICE)/5_2_route.odb,eco.tcl,constraints/ska_slice.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
+$(eval $(call flow_stage,ska_slice,5_3_eco2,$(FLOW_SLICE)/5_3_eco.odb,eco2.tcl,constraints/ska_slice.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
+$(eval $(call flow_stage,ska_slice,5_4_vt,$(FLOW_SLICE)/$(FLOW_ECO_LAST).odb,vt_swap.tcl,constraints/ska_slice.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_slice,6_1_final,$(FLOW_SLICE)/5_4_vt.odb,finish.tcl))
 $(eval $(call flow_gds,ska_slice))
 $(eval $(call flow_picture,ska_slice))
@@ -152,8 +156,9 @@ $(eval $(call flow_stage,ska_top,3_2_detail,$(FLOW_TOP)/3_1_global.odb,detail_pl
 $(eval $(call flow_stage,ska_top,4_1_cts,$(FLOW_TOP)/3_2_detail.odb,cts_top.tcl,constraints/ska_top.func.sdc flow/scripts/clocks.tcl $(FLOW_SLICE)/ska_slice_SS.latency,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) BLOCK_LATENCY=$(FLOW_SLICE)/ska_slice_SS.latency))
 $(eval $(call flow_stage,ska_top,5_1_grt,$(FLOW_TOP)/4_1_cts.odb,global_route.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_TOP)/reports))
 $(eval $(call flow_stage,ska_top,5_2_route,$(FLOW_TOP)/5_1_grt.odb,detail_route.tcl,,$(FLOW_TOP_ENV) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
-$(eval $(call flow_stage,ska_top,5_3_eco,$(FLOW_TOP)/5_2_route.odb,eco.tcl,constraints/ska_top.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
-$(eval $(call flow_stage,ska_top,5_4_vt,$(FLOW_TOP)/$(if $(filter 1,$(FLOW_ECO)),5_3_eco,5_2_route).odb,vt_swap.tcl,constraints/ska_top.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_top,5_3_eco,$(FLOW_TOP)/5_2_route.odb,eco.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
+$(eval $(call flow_stage,ska_top,5_3_eco2,$(FLOW_TOP)/5_3_eco.odb,eco2.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
+$(eval $(call flow_stage,ska_top,5_4_vt,$(FLOW_TOP)/$(FLOW_ECO_LAST).odb,vt_swap.tcl,constraints/ska_top.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_top,6_1_final,$(FLOW_TOP)/5_4_vt.odb,finish.tcl,,$(FLOW_TOP_ENV)))
 $(eval $(call flow_gds,ska_top,$(abspath $(FLOW_SLICE)/ska_slice.lef),$(FLOW_SLICE)/ska_slice.gds))
 $(eval $(call flow_picture,ska_top))

@@ -57,3 +57,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after placement; the shift simulation of make check-scan-shift tests shift mode"
+
+# CLOCK-DOMAIN CROSSINGS
+# The top's ring node, as in the slice: its four-phase handshake
+# (specification, Clocks and resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack", "u_ring_node.request"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_write", "u_ring_node.cfg_addr", "u_ring_node.cfg_wdata"]
+reason = "command held by the ring side from before the request rises until the acknowledge falls; the core side reads it only under cfg_valid, which follows the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+to = ["u_ring_node.response_data"]
+reason = "read data held by the core side from its sample until the request falls; the ring side captures it only when the synchronised acknowledge is seen"

@@ -1,0 +1,132 @@
+source [file dirname [info script]]/load.tcl
+
+# ECO ON THE ROUTED DATABASE, SECOND ROUND
+# The first round's repair saw the nets it touched through placement
+# estimates, and their routed wires came out slower. This round starts from
+# the first round's extraction, keeps a wider setup margin, splits the clock
+# leaves whose sinks' slew is over the clock slew target, and repairs slew
+# with a margin, since the fast corner's slew can exceed the slow one's.
+
+source [file dirname [info script]]/routed.tcl
+source [file dirname [info script]]/eco_round.tcl
+prepare_routed_timing
+
+# Round constants (ps, and per cent for the slew margin).
+set round(setup_margin) 15
+set round(hold_margin)  10
+set round(slew_margin)  10
+set round(clock_slew)   55
+set round(split_min)    8
+
+# CLOCK LEAVES
+# A leaf net whose worst sink slew (slow corner) is over the target gets a
+# second driver: a copy of its buffer, fed from the same net, that takes the
+# half of the sinks farther from the first and stands at their centre.
+proc split_slow_clock_leaves {target min_sinks} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [get_nets -quiet clknet_leaf_*] {
+    set name [get_full_name $net]
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "input"} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= $target} {
+      continue
+    }
+    set db_net [$block findNet $name]
+    set driver ""
+    set sinks {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < $min_sinks} {
+      puts "eco: $name worst sink slew [format %.1f $worst] ps, not split"
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set input_net ""
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+        set input_pin [[$iterm getMTerm] getName]
+      }
+    }
+    # Split along the wider spread of the sinks, at the median.
+    set points {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    lassign [$driver_inst getLocation] dx dy
+    set driver_pos [expr {$axis == 0 ? $dx : $dy}]
+    set low_mid [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
+    set high_mid [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
+    set far [expr {abs($high_mid - $driver_pos) >= abs($low_mid - $driver_pos) ? $high : $low}]
+    set sx 0
+    set sy 0
+    foreach p $far {
+      incr sx [lindex $p 0]
+      incr sy [lindex $p 1]
+    }
+    set cx [expr {$sx / [llength $far]}]
+    set cy [expr {$sy / [llength $far]}]
+
+    set new_name ${name}_split
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] ${new_name}_buf]
+    set new_net [odb::dbNet_create $block $new_name]
+    $new_net setSigType CLOCK
+    [$buffer findITerm $input_pin] connect $input_net
+    [$buffer findITerm [[$driver getMTerm] getName]] connect $new_net
+    foreach p $far {
+      set iterm [lindex $p 2]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name worst sink slew [format %.1f $worst] ps, [llength $far] of [llength $sinks] sinks to [$buffer getName]"
+    incr split
+  }
+  puts "eco: $split clock leaves split"
+  return $split
+}
+
+# Nets that the edits touch are estimated from placement; the others keep
+# their extracted parasitics.
+estimate_parasitics -placement
+extract_routed $::env(STAGE_IN) [file rootname $::env(STAGE_OUT)]_before.spef
+report_round "before the second round (extracted)"
+set before [eco_snapshot]
+
+# REPAIR
+global_route -start_incremental
+split_slow_clock_leaves $round(clock_slew) $round(split_min)
+# The edits leave the parasitics inconsistent (EST-0104): estimate every net
+# again and read the extraction back over the nets that it holds.
+estimate_parasitics -placement
+foreach c $::corners {
+  read_spef -corner $c [file rootname $::env(STAGE_OUT)]_before.spef
+}
+eco_repair $round(slew_margin) $round(setup_margin) $round(hold_margin)
+
+eco_legalise $before
+eco_route $before
+
+# RESULT
+save_stage
+extract_routed $::env(STAGE_OUT) [file rootname $::env(STAGE_OUT)].spef
+report_round "after the second round (extracted)"
