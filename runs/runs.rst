@@ -175,6 +175,16 @@ before the tree is from the placer's routability estimate.
      - 0 (router)
      - not recorded
      - not recorded
+   * - slice-eco2
+     - slice
+     - second ECO round (split clock leaves), not adopted
+     - -54.0
+     - -1.50
+     - -5.7 ps
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
    * - top-first-route
      - top
      - global route (stopped in hold repair)
@@ -198,3 +208,4 @@ Records, in this folder:
 - Slice: first full sign-off run
 - Top: first clock tree and global route on the routed slice's views
 - Slice: first ECO round on the routed database
+- Slice: second ECO round with split clock leaves

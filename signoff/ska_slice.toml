@@ -60,7 +60,7 @@ stage = "layout"
 reason = "scan flops and chains are added by the flow after placement; the shift simulation of make check-scan-shift tests shift mode"
 
 # CLOCK-DOMAIN CROSSINGS
-# The ring node's four-phase handshake (specification, Clocks and resets).
+# The ring node's four-phase handshake (plan, Clocks, resets and modes).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.ack", "u_ring_node.request"]

@@ -60,7 +60,7 @@ reason = "scan flops and chains are added by the flow after placement; the shift
 
 # CLOCK-DOMAIN CROSSINGS
 # The top's ring node, as in the slice: its four-phase handshake
-# (specification, Clocks and resets).
+# (plan, Clocks, resets and modes).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.ack", "u_ring_node.request"]
@@ -76,3 +76,33 @@ scheme = "qualified"
 from = ["u_ring_node.read_data"]
 to = ["u_ring_node.response_data"]
 reason = "read data held by the core side from its sample until the request falls; the ring side captures it only when the synchronised acknowledge is seen"
+
+# Resets: each asynchronous reset input reaches only its synchronisers
+# (plan, Clocks, resets and modes).
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_control.u_ring_core_sync.meta", "u_reset_control.u_ring_sync.meta"]
+reason = "the ring reset is asserted asynchronously and released through a two-stage synchroniser in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_control.u_core_sync.meta"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchroniser"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["dram_cmd_data[7]", "dram_cmd_data[15]", "dram_cmd_data[23]", "dram_cmd_data[31]", "dram_cmd_data[39]", "dram_cmd_data[47]", "dram_cmd_data[55]", "dram_cmd_data[63]", "dram_cmd_data[71]", "dram_cmd_data[79]", "dram_cmd_data[87]", "dram_cmd_data[95]", "dram_cmd_data[103]", "dram_cmd_data[111]", "dram_cmd_data[119]", "dram_cmd_data[127]"]
+reason = "bit 7 of each byte lane of a written-back line is zero: a lane carries a 7-bit key"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_cmd_tag[4]", "dram_cmd_tag[5]"]
+reason = "the tag is the slice number over the slice's 6-bit entry field; a slice has 16 in-flight entries, so the field's upper two bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[2]"]
+reason = "the top bit of the 3-bit response status: statuses run from 0 to 3 only (interface note, Response status)"

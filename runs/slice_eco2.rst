@@ -1,0 +1,58 @@
+Slice: second ECO round with split clock leaves
+===============================================
+
+Run ``slice-eco2`` took the slice after its first ECO round (run
+``slice-eco``, ``5_3_eco.odb``) through a second round (``eco2.tcl``,
+``FLOW_ECO=2``; commit ``9460125``). The round aimed at the three slice items
+that the first round left: setup -17.3 ps, 22 pins over the slew limit at
+FF, and 76.0 ps of clock slew at TT on one IFT leaf (sign-off run
+``eco_slice``).
+
+What the round did
+------------------
+
+- Split each clock leaf whose worst sink slew at SS was over 55 ps: a copy of
+  the leaf's buffer, fed from the same net, took the half of the sinks
+  farther from the first buffer and stood at their centre. Four leaves were
+  split (core_clk leaves 109 and 169, one write-history leaf, one delay-data
+  leaf); leaf 109 had 83.5 ps at SS.
+- repair_design with a 10% slew margin (11 nets, 15 buffers), setup repair
+  with a 15 ps margin (the repair's own estimate +15.1 ps; 88 cells resized,
+  36 buffers), hold repair with 10 ps (113 buffers).
+- 250 cells new, resized or moved, 3,841 within the halo; 6,708 nets routed
+  again. Detailed route: 13,186 violations after the first pass, 0 at the
+  end, 60 min in all on 8 threads.
+
+Result (flow's own extraction)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the round
+     - after the round
+   * - setup (SS)
+     - -17.35 ps
+     - -53.95 ps
+   * - TNS
+     - -0.516 ns
+     - -1.500 ns
+   * - hold (SS and FF)
+     - +8.93 ps
+     - -5.69 ps
+   * - pins over the slew or capacitance limit (SS, FF)
+     - 22 (FF)
+     - 0
+
+The worst setup path now starts at a write-history register whose leaf
+hangs on ``clkbuf_2_2_0_u_write_history.history_clk``; that buffer gained a
+load from the split and drives 35 fF. The worst hold path ends on the
+delay-data leaf that was split. A new leaf driver changes the arrival of
+its own sinks and of every sibling leaf on the same parent, and the round
+does not balance them again. Slew was cleared.
+
+Decision: the second round is not the default (``FLOW_ECO=1``); the top is
+built on the slice after one round. A clock leaf over the slew limit is for
+the clock stage (smaller clusters, or a split balanced against its
+siblings), not for a late ECO.
