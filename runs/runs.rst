@@ -175,6 +175,16 @@ before the tree is from the placer's routability estimate.
      - 0 (router)
      - not recorded
      - not recorded
+   * - slice-eco-signoff
+     - slice
+     - full sign-off run on slice-eco
+     - -17.3
+     - -0.52
+     - +8.9 ps
+     - 0
+     - 0 (sign-off deck)
+     - 35,448
+     - 5,023
    * - slice-eco2
      - slice
      - second ECO round (split clock leaves), not adopted
@@ -209,3 +219,4 @@ Records, in this folder:
 - Top: first clock tree and global route on the routed slice's views
 - Slice: first ECO round on the routed database
 - Slice: second ECO round with split clock leaves
+- Slice: full sign-off run after the first ECO round
