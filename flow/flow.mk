@@ -9,7 +9,11 @@ FLOW_ROUTE_THREADS ?= 8
 # leaves both out.
 FLOW_ECO ?= 1
 FLOW_ECO_SCRIPTS = flow/scripts/extract.tcl flow/scripts/routed.tcl flow/scripts/eco_round.tcl
-FLOW_ECO_LAST = $(if $(filter 2,$(FLOW_ECO)),5_3_eco2,$(if $(filter 1,$(FLOW_ECO)),5_3_eco,5_2_route))
+# FLOW_TOP_ECO counts the top's rounds, FLOW_ECO's by default.
+FLOW_TOP_ECO ?= $(FLOW_ECO)
+flow_eco_last = $(if $(filter 2,$(1)),5_3_eco2,$(if $(filter 1,$(1)),5_3_eco,5_2_route))
+FLOW_ECO_LAST = $(call flow_eco_last,$(FLOW_ECO))
+FLOW_TOP_ECO_LAST = $(call flow_eco_last,$(FLOW_TOP_ECO))
 FLOW_SETTINGS ?= flow/settings
 FLOW_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
@@ -158,7 +162,7 @@ $(eval $(call flow_stage,ska_top,5_1_grt,$(FLOW_TOP)/4_1_cts.odb,global_route.tc
 $(eval $(call flow_stage,ska_top,5_2_route,$(FLOW_TOP)/5_1_grt.odb,detail_route.tcl,,$(FLOW_TOP_ENV) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
 $(eval $(call flow_stage,ska_top,5_3_eco,$(FLOW_TOP)/5_2_route.odb,eco.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
 $(eval $(call flow_stage,ska_top,5_3_eco2,$(FLOW_TOP)/5_3_eco.odb,eco2.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
-$(eval $(call flow_stage,ska_top,5_4_vt,$(FLOW_TOP)/$(FLOW_ECO_LAST).odb,vt_swap.tcl,constraints/ska_top.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_top,5_4_vt,$(FLOW_TOP)/$(FLOW_TOP_ECO_LAST).odb,vt_swap.tcl,constraints/ska_top.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_top,6_1_final,$(FLOW_TOP)/5_4_vt.odb,finish.tcl,,$(FLOW_TOP_ENV)))
 $(eval $(call flow_gds,ska_top,$(abspath $(FLOW_SLICE)/ska_slice.lef),$(FLOW_SLICE)/ska_slice.gds))
 $(eval $(call flow_picture,ska_top))
