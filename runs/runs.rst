@@ -205,6 +205,16 @@ before the tree is from the placer's routability estimate.
      - not run
      - not recorded
      - not recorded
+   * - top-leaf-balance
+     - top
+     - global route (trial of the clock stage, stopped in hold repair)
+     - -114.4
+     - -0.84
+     - not reached
+     - 0
+     - not run
+     - not recorded
+     - not recorded
 
 Records, in this folder:
 
@@ -220,3 +230,4 @@ Records, in this folder:
 - Slice: first ECO round on the routed database
 - Slice: second ECO round with split clock leaves
 - Slice: full sign-off run after the first ECO round
+- Top: balancing the clock stage's leaves (trial)
