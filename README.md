@@ -106,32 +106,23 @@ stage when the content of its inputs changes.
 
 ## Open items
 
-Slice, from its first full sign-off run (`slice-margin10`) and the runs after
-it:
+Slice, from its full sign-off run after the first ECO round
+(`slice-eco-signoff`, record "Slice: full sign-off run after the first ECO
+round"; SIGNOFF OPEN, 23 checks pass):
 
-- Setup misses by 35.8 ps at SS (233 endpoints, TNS -1.87 ns), on the cycle 7
-  to cycle 8 data-code path; 4 pins exceed the 0.32 ns slew limit at SS; 5
-  register clock pins of one IFT leaf have 70.2 ps of clock slew at TT
-  (limit 60). The ECO stage that repairs these on the routed database
-  (`FLOW_ECO=1`) is new. Its first full round (run `slice-eco`, record
-  "Slice: first ECO round on the routed database") routed clean and took
-  setup to -17.4 ps (TNS -0.52 ns) and hold to +8.9 ps; sign-off's rerun of
-  timing, routing, drc and lvs on it (run `eco_slice`) gives setup -17.3 ps
-  at SS (96 endpoints), hold met, 22 pins at up to 0.335 ns of slew at FF
-  (limit 0.32), 76.0 ps of clock slew on the IFT leaf, and routing, drc
-  and lvs clean. The stage is now on by
-  default (`FLOW_ECO=0` leaves it out).
-- Routing, DRC and LVS faults (min-area, V1 enclosure, corner spacing; about
-  23,000 router-rule markers, 17,936 deck markers, 8 M2 pieces missing from
-  the GDS) came from the Vt stage, which extracted parasitics in its own
-  session and then wrote the database: extraction drops the router's
-  patches. Extraction now runs in a separate session; on the slice built so,
-  routing, drc (46 of 228 windows) and lvs pass (run `vtfix_slice`, record
-  "Slice: first full sign-off run").
-- rtl: 118 registers of the IFT (entry 1's state and write-back buffer) are
-  reported as differing from the RTL, with 350 registers of the IFT unmatched
-  after synthesis merged them; equiv (final against synthesised netlist)
-  passes, and the bench passes on both netlists. Not yet analysed.
+- Setup misses by 17.3 ps at SS (96 endpoints, TNS -0.516 ns), read-stage
+  tag to the cycle 7 data code. The first ECO round took it from -35.8 ps
+  (run `slice-margin10`). A second round that also split slow clock leaves
+  made it -54.0 ps and hold -5.7 ps (run `slice-eco2`, record "Slice: second
+  ECO round with split clock leaves"); it is not used (`FLOW_ECO=2` runs it).
+- 22 pins exceed the 0.32 ns slew limit at FF (up to 0.335 ns), all loads of
+  one net that reads 0.316 ns at SS, where the flow repairs.
+- 5 register clock pins of core_clk leaf 109 (IFT) have 76.0 ps of clock
+  slew at TT (limit 60); the leaf's driver is already the largest buffer.
+- rtl: 466 of 6,127 registers' next states are reported as differing from
+  the RTL, all in the IFT. Synthesis names the registers of an unpacked
+  array by pairs of words (`u_ift.wb_buffer[0][0..255]` holds words 0 and 1),
+  so the check pairs them with the wrong RTL words; equiv and gatesim pass.
 - record: `runs/signoff.csv` has no row yet; it is written by a run with
   `--record` once the figures settle.
 
