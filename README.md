@@ -77,7 +77,7 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models at their sizes (about 4 minutes) |
 | `make slice-place`, `make top-place` | synthesis through detailed placement of a level |
-| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, ECO rounds on the routed database (setup, hold and slew repair, incremental route; `FLOW_ECO` counts them: 1 by default, 2 adds a round that also splits slow clock leaves, 0 leaves both out; `FLOW_TOP_ECO` sets the top's count alone), Vt recovery, fill and GDS |
+| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, ECO rounds on the routed database (setup, hold and slew repair, incremental route; `FLOW_ECO` counts them: 1 by default, 2 adds a round that also splits slow clock leaves, 0 leaves both out; `FLOW_TOP_ECO` sets the top's count, 0 by default), Vt recovery, fill and GDS |
 | `make slice-picture`, `make top-picture` | a picture of the level's GDS (`runs/ska_slice_routed.png` is one) |
 | `make slice-abstract` | the slice's LEF and Liberty (SS, TT, FF) for the top, from the routed slice |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the project's checks on the routed netlists |
