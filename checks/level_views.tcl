@@ -30,7 +30,8 @@ set block [ord::get_db_block]
 
 # AREA AND FLAVOURS
 # Standard cells are those with signal pins, so taps and fill are left out of
-# the flavour count but not out of the area.
+# the flavour count. Fill and decap cells are left out of the area too, so
+# that a routed and filled database gives the utilisation of its logic.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -40,6 +41,9 @@ foreach inst [$block getInsts] {
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]

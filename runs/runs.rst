@@ -215,6 +215,26 @@ before the tree is from the placer's routability estimate.
      - not run
      - not recorded
      - not recorded
+   * - top-pass1
+     - top
+     - detailed route, Vt stage, fill, GDS (no ECO round)
+     - -129.5
+     - -7.39
+     - -22.0 ps
+     - 0
+     - 0 (router)
+     - 29,844
+     - 4,124
+   * - top-signoff-first
+     - top
+     - full sign-off run on top-pass1
+     - -129.5
+     - -7.34
+     - -40.3 ps (FF)
+     - 0
+     - see record
+     - 29,845
+     - not recorded
 
 Records, in this folder:
 
@@ -231,3 +251,4 @@ Records, in this folder:
 - Slice: second ECO round with split clock leaves
 - Slice: full sign-off run after the first ECO round
 - Top: balancing the clock stage's leaves (trial)
+- Top: first full pass to GDS and sign-off

@@ -10,16 +10,15 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 
 ![ska_top after placement: four slices in a row, the spare banks at the centre of the north strip](runs/ska_top_placed.png)
 
-The design is **not signed off**. The slice is routed to GDS and has been
-through its first complete sign-off run (run `slice-margin10`, record "Slice:
-first full sign-off run"): 16 checks passed and 12 failed, among them setup
-(-35.8 ps at SS), clock slew on one leaf, and routing and DRC faults that came
-from the Vt stage dropping the router's patches. The flow and the bench have
-been mended for several of those since (see Open items). The top's first
-pass on the routed slice's views reached global route and was stopped in hold
-repair (record "Top: first clock tree and global route on the routed slice's
-views"); the top has no routed database, GDS or sign-off run yet, so the
-project's flat timing, skew and insertion checks have not run either.
+The design is **not signed off**. Both levels are routed to GDS and have
+been through a complete sign-off run. The slice (run `slice-eco-signoff`,
+record "Slice: full sign-off run after the first ECO round") is OPEN: 23
+checks pass, and setup (-17.3 ps at SS), slew at FF, clock slew on one leaf,
+the rtl register comparison and the record are open. The top's first full
+pass (run `top-pass1`, record "Top: first full pass to GDS and sign-off")
+fails setup, hold, slew, clock skew and slew, equiv, rtl, lvs, gatesim and
+IR drop, and flat timing across both levels fails setup, hold, skew and
+insertion delay (see Open items).
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
 plan (RTL freeze).
@@ -34,22 +33,22 @@ records are in `runs/` under the titles given.
 | hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | bench `workload` |
 | key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | bench `latency`, `spare` |
 | slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
-| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup -35.8 ps at SS (233 endpoints), hold +2.4 ps at FF; after the ECO round -17.3 ps (96 endpoints), hold met | `slice-margin10` (record "Slice: first full sign-off run"); `slice-eco` (run eco_slice) |
+| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup -17.3 ps at SS (96 endpoints), hold +8.9 ps at FF, after one ECO round (-35.8 ps before it) | `slice-eco-signoff`; `slice-margin10` |
 | top setup slack at placement (slices by their placed views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
-| top setup slack at global route (slices by their routed views) | at least 0 | -148.7 ps, request lines to the far slice | `top-first-route` |
+| top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | setup -129.5 ps at SS (167 endpoints), hold -40.3 ps at FF | `top-signoff-first` |
 | slice cells (plan 24,000, ceiling 48,000) | 48,000 | 29,120 synthesised, 35,218 routed | `slice-margin10` |
-| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,681 synthesised | `top-first-route` |
-| cells, both levels (plan about 111,000) | | 140,872 in the four routed slices; the top's own not routed yet (26,361 placed) | `slice-margin10`, `top-key-mux` |
-| SLVT share per level | at most 28% | slice 27.0% routed | `slice-margin10` (Vt recovery stage) |
-| core_clk skew across both levels | 100 ps | not measured | the top is not routed |
-| core_clk insertion delay | 595 ps | about 575 ps at SS by the top's clock stage (placement parasitics), not measured flat | `top-first-route` |
-| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.43% | `slice-margin10` |
+| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,681 synthesised, 29,845 routed | `top-pass1` |
+| cells, both levels (plan about 111,000) | | 171,637: 4 x 35,448 in the slices and 29,845 in the top | `slice-eco-signoff`, `top-pass1` |
+| SLVT share per level | at most 28% | slice 27.0%, top 22.7% | `slice-eco`, `top-pass1` (`make check-flat-timing`) |
+| core_clk skew across both levels | 100 ps | 186.6 ps at SS, 169.8 ps at FF | `top-pass1` (`make check-flat-timing`) |
+| core_clk insertion delay | 595 ps | 660.4 ps at SS, flat | `top-pass1` (`make check-flat-timing`) |
+| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.43%, top 4.78% (VDD) and 4.96% (VSS) | `slice-eco-signoff`, `top-signoff-first` |
 | slice power on the workload, SS | | 42.8 mW, 29.1 mW of it in the SRAM macros | `slice-margin10` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
-| flat timing, four contexts | no negative slack | not run | needs the routed top |
+| flat timing, four contexts | no negative slack | setup -262.1 ps (func, SS, into slice 3), hold -30.5 ps (func, FF) | `top-pass1` (`make check-flat-timing`) |
 | mutants caught, all modules and control | 85% and 70% | slice 86.7% and 70.0% (`slice-margin10`, again in run mut_slice); top 93.3% and 75.0% (run mut_top), both with the bench's power-on fix | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
-| bench on the synthesised and final netlists | every run passes | 24 of 24 runs pass at the slice (after the bench's power-on fix) | `signoff run --only gatesim` (run fix_slice) |
+| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 0 of 24 (an assertion in the slice's RTL at the first clock) | `slice-eco-signoff`, `top-signoff-first` |
 
 ## Requirements
 
@@ -126,22 +125,35 @@ round"; SIGNOFF OPEN, 23 checks pass):
 - record: `runs/signoff.csv` has no row yet; it is written by a run with
   `--record` once the figures settle.
 
-Top:
+Top, from its first full pass (`top-pass1`, record "Top: first full pass
+to GDS and sign-off"): routed to GDS with no ECO round, `signoff run` on it
+(`top-signoff-first`) and the project's checks on the routed netlists.
+Every miss is on `signoff/pending` with its figure:
 
-- The top has no routed database, GDS or sign-off run. Its first pass was
-  stopped in hold repair at global route: the spare banks' clock pins hung
-  on a register leaf about 100 um away made that leaf slow. The clock stage
-  now gives the banks a branch of their own, delayed to the registers; that
-  change has run only as a trial of the clock stage.
-- Setup at global route misses by 148.7 ps on the request lines to the far
-  slice.
-- Without the routed top, the project's flat timing in four contexts, skew
-  and insertion delay across both levels, and the scan shift and four-state
-  simulations on the routed netlists (`make signoff-checks`) have not run,
-  and `make signoff` has not run to its end, so its duration is not known.
-- Structure, crossings and the other logic checks of the top have not run
-  on a routed top; the slice's entries for scan, the ring node's crossings and
-  unused port bits were added after its first run.
+- Setup -129.5 ps at SS (167 endpoints, TNS -7.34 ns), copy sequencer to
+  the spare banks' read data; hold -14.6 to -40.3 ps on the req_data inputs
+  to the port registers; 254 pins over the slew limit, worst 1.1 ns on
+  unbuffered scan wires.
+- Clocks: port skew 71.5 ps (limit 50) and 262 ps of clock slew on ring_clk
+  register pins at TT (limit 60). The top's own registers spread over
+  116 ps; a trial that balanced the leaves cost the request lines setup
+  (record "Top: balancing the clock stage's leaves").
+- equiv and rtl: the slices' scan inputs, rewired by the stitching, differ;
+  lvs: four shorts where four constant outputs of a slice share a tie net
+  inside it; gatesim: an assertion of the slice's RTL fires at the first
+  clock, before the reset has reached the slice; IR drop 4.8% and 5.0%
+  (limit 2.0%).
+- Flat timing (`make check-flat-timing`, routed netlists and sign-off's
+  parasitics of both levels, all four slice contexts, both modes, SS and
+  FF): setup -262.1 ps into slice 3 at SS, hold -30.5 ps at FF; core_clk
+  skew 186.6 ps (limit 100) and insertion delay 660.4 ps (limit 595). Scan
+  shift passes through every chain at both levels; the four-state reset
+  simulation passes.
+- `make signoff` has not run from a clean checkout to its end. From this
+  pass's stages (8 threads for routing): slice about 3 hours with its ECO
+  round, top about 3 hours 50 minutes, sign-off runs about 70 minutes each
+  and the project's checks about 45 minutes: about 9 hours in all, an
+  estimate only.
 
 Plan and flow:
 
