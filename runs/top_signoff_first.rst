@@ -45,7 +45,12 @@ Sign-off (run ``top-signoff-first``)
 ------------------------------------
 
 ``signoff run signoff/ska_top.toml -j 8``. Excerpt:
-``excerpts/top_signoff_first.txt``. The failing classes, each on
+``excerpts/top_signoff_first.txt``. When this record was written, 28 of its
+checks had ended (lock, size, structure, crossings, design, placement, grid,
+parasitics, corners, coverage, exceptions, constrained, sdc, power, macros,
+bench and routing passed; rebuilt, frozen and antenna had nothing to judge)
+and drc (416 windows), mutants, levels, goals and record were still running,
+so the run has no verdict yet. The failing classes, each on
 ``signoff/pending``:
 
 .. list-table::
