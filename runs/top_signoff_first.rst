@@ -71,8 +71,9 @@ so the run has no verdict yet. The failing classes, each on
    * - clocks
      - port skew 71.5 ps (limit 50), 124 of 363 port registers; clock slew
        262.2 ps at TT on ring_clk pins, 134 pins
-     - the top's own registers spread over 116 ps; the ring_clk slew is not
-       yet analysed
+     - the top's own registers spread over 116 ps; the worst ring_clk pins
+       hang on a leaf 130 um away (29.7 fF of wire), the other 130 pins not
+       yet read
    * - equiv, rtl
      - 9 of 1,642 slice inputs differ
      - u_slice0's scan inputs, rewired by the stitching
