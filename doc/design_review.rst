@@ -98,7 +98,9 @@ of the top-level testbench), a model or a run.
        1,280 east-west nets past the spares.
      - medium
      - A 25 um full-width band in the strip.
-     - top placement congestion and global route overflow
+     - top placement congestion and global route overflow: overflow 0 at
+       global route, M6 14.9% used (run record "Top: first full pass to GDS
+       and sign-off")
    * - R13
      - 4,400 scan flops alone take 1,600 of the planned 3,000 um2 of a slice;
        the top's width had no margin.
@@ -112,7 +114,8 @@ of the top-level testbench), a model or a run.
      - none
      - No change: the sign-off counts port budgets from the mean clock
        arrival at the port registers.
-     - top port budgets in every full sign-off run
+     - top port budgets in every full sign-off run (sdc and constrained
+       pass in run record "Top: first full pass to GDS and sign-off")
    * - S1
      - A range set goes to queue 0; a fetch of another line of the same 1 MB
        frame enters empty queue 1 the next cycle and reads the old key.
