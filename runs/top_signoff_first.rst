@@ -44,13 +44,18 @@ Stages (flow's own reports, SS and FF loaded)
 Sign-off (run ``top-signoff-first``)
 ------------------------------------
 
-``signoff run signoff/ska_top.toml -j 8``. Excerpt:
-``excerpts/top_signoff_first.txt``. When this record was written, 28 of its
-checks had ended (lock, size, structure, crossings, design, placement, grid,
-parasitics, corners, coverage, exceptions, constrained, sdc, power, macros,
-bench and routing passed; rebuilt, frozen and antenna had nothing to judge)
-and drc (416 windows), mutants, levels, goals and record were still running,
-so the run has no verdict yet. The failing classes, each on
+``signoff run signoff/ska_top.toml -j 8``, 98 min. Excerpt:
+``excerpts/top_signoff_first.txt``. Verdict: SIGNOFF FAIL, 20 checks
+passed (among them drc, on 416 of the die's 2,080 windows with 0 violations,
+routing, power, bench, coverage, mutants at 93.3% and 75.0% of control
+mutants, goals, structure and crossings); failed: gatesim, equiv, rtl, ir,
+lvs, slack, clocks, electrical, record; open: levels, since the slice's run
+is OPEN; nothing to judge: frozen, antenna, rebuilt, faults. The pending
+list held no top rows when the run began, so each miss reads FAIL; they are
+on it now. Figures: 29,845 cells (129,083 logic cells over both levels),
+die 791.4 x 251.6 um, utilisation 49.1%, 194.2 mW on the workload, clock
+skew of the top's own registers 186.6 ps, mean insertion 541.7 ps at SS.
+The failing classes, each on
 ``signoff/pending``:
 
 .. list-table::

@@ -16,9 +16,10 @@ record "Slice: full sign-off run after the first ECO round") is OPEN: 23
 checks pass, and setup (-17.3 ps at SS), slew at FF, clock slew on one leaf,
 the rtl register comparison and the record are open. The top's first full
 pass (run `top-pass1`, record "Top: first full pass to GDS and sign-off")
-fails setup, hold, slew, clock skew and slew, equiv, rtl, lvs, gatesim and
-IR drop, and flat timing across both levels fails setup, hold, skew and
-insertion delay (see Open items).
+is SIGNOFF FAIL: 20 checks pass, drc among them; slack, clocks,
+electrical, equiv, rtl, lvs, gatesim, ir and record fail, and levels is open
+while the slice is. Flat timing across both levels fails setup, hold, skew
+and insertion delay (see Open items).
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
 plan (RTL freeze).
@@ -127,8 +128,9 @@ round"; SIGNOFF OPEN, 23 checks pass):
 
 Top, from its first full pass (`top-pass1`, record "Top: first full pass
 to GDS and sign-off"): routed to GDS with no ECO round, `signoff run` on it
-(`top-signoff-first`) and the project's checks on the routed netlists.
-Every miss is on `signoff/pending` with its figure:
+(`top-signoff-first`, 98 min on 8 jobs: SIGNOFF FAIL, 20 checks pass, drc,
+routing, bench, coverage and mutants among them) and the project's checks
+on the routed netlists. Every miss is on `signoff/pending` with its figure:
 
 - Setup -129.5 ps at SS (167 endpoints, TNS -7.34 ns), copy sequencer to
   the spare banks' read data; hold -14.6 to -40.3 ps on the req_data inputs
