@@ -393,6 +393,27 @@ The RTL is frozen at commit ``e1a90fc``. After the freeze an RTL change needs
 a reason from a report, a review finding or a failing test, and the reason is
 recorded with the change.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The IFT's assertions (``ska_ift``, ``ska_ift_park``) are armed once the
+       slice's registered reset has been high for eight cycles in a row, rather
+       than whenever it is low. No functional logic changed; synthesis output
+       did change (28,532 against 29,125 cells with the same script), so the
+       slice is built again.
+     - Gate-level simulation of the top (run top-signoff-first, gatesim 0 of
+       24): from a random start the registered reset reaches the slice only
+       after four cycles, and an assertion fired at the first clocks on random
+       state. Arming on the first high cycle alone still failed 48 of the 96 runs
+       over both netlists.
+
+The slice's core stays the one fixed at the freeze (``floorplan(core)``),
+whatever the cell count of a later synthesis.
+
 The outlines follow from the frozen synthesis (slice 29,125 cells, 4,014 um2
 of cells and 7,022 um2 of macros) at 53% starting utilisation and 1.6:1, with
 a 2.16 um margin around the core:

@@ -702,8 +702,26 @@ module ska_ift
     end
   end
 
+  // The checks are armed once the reset has been held for eight cycles in a
+  // row. At a gate-level start, state and the registered reset hold any value
+  // for as many cycles as the reset takes to reach this level (four from the
+  // top's reset input), so an early high cycle of it proves nothing.
+  logic [3:0] reset_run    = 4'd0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (rst && reset_run == 4'd7) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!do_alloc || (alloc_found && !entry_valid[alloc_entry]));
       assert (!decide_wb_valid || (wb_entry_found && !entry_valid[wb_entry] && |wb_place));
       assert (!((decide_valid || decide_wb_valid) && decided_last_cycle));

@@ -86,8 +86,26 @@ module ska_ift_park #(
   assign next_of      = next[next_slot];
 
   // CHECKS
+  // The checks are armed once the reset has been held for eight cycles in a
+  // row. At a gate-level start, state and the registered reset hold any value
+  // for as many cycles as the reset takes to reach this level (four from the
+  // top's reset input), so an early high cycle of it proves nothing.
+  logic [3:0] reset_run    = 4'd0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (rst && reset_run == 4'd7) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!park || (free_found && !used[free_slot]));
       assert (!release_valid || used[release_slot]);
       assert (!(park && link) || used[link_slot]);
