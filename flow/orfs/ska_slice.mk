@@ -13,3 +13,4 @@ export ASAP7_USE_VT       = $(SKA_VT)
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
+export SYNTH_CANONICALIZE_TCL = $(SKA_ROOT)/flow/orfs/ska_slice_canonicalize.tcl

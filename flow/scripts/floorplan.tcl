@@ -29,6 +29,11 @@ if {$floorplan(style) eq "block"} {
   set core_area [expr {($cell_area + $macro_area) / $floorplan(utilisation)}]
   set core_width [snap [expr {sqrt($core_area * $floorplan(aspect))}] $site_width]
   set core_height [snap [expr {$core_area / $core_width}] $row_height]
+  # From the RTL freeze on, the core is the one fixed then.
+  if {[info exists floorplan(core)]} {
+    puts [format "core from the cells: %.3f x %.3f um; fixed core: %s um" $core_width $core_height $floorplan(core)]
+    lassign $floorplan(core) core_width core_height
+  }
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
 } else {

@@ -4,6 +4,8 @@ set floorplan(aspect)      1.6
 set floorplan(utilisation) 0.53
 set floorplan(core_margin) 2.16
 set floorplan(max_utilisation) 0.70
+# The core fixed at RTL freeze (plan, RTL freeze), from the frozen synthesis.
+set floorplan(core)        {182.52 114.21}
 
 # MACROS
 # West to east along the south core edge, with the gap after each macro. A
@@ -72,6 +74,9 @@ set cts(clock_slew_target) 50
 # block alone.
 set eco(setup_margin) 5
 set eco(hold_margin)  10
+# Slew is repaired with a margin, since the flow's repair at the slow corner
+# left nets over the limit at the fast one (0.335 ns against 0.32).
+set eco(slew_margin)  10
 
 # THRESHOLD VOLTAGE
 set vt(max_share)      0.27
