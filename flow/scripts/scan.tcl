@@ -121,9 +121,12 @@ proc port_net {name} {
 }
 
 # STITCHING
-# A chain runs from its scan input through this level's flops, then through
-# the blocks in name order, to its scan output. It never ends on a
-# synchroniser's first stage, whose output must not reach a port.
+# A chain runs from its scan input through this level's flops to its scan
+# output. Where the level holds blocks, the netlist already chains them from
+# the scan input in name order, and this level's segment follows the last
+# block, so that the blocks' scan inputs stay as the RTL wires them. A chain
+# never ends on a synchroniser's first stage, whose output must not reach a
+# port.
 set blocks [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] in $scan(blocks) ? [$inst getName] : [continue]}}]]
 
@@ -139,27 +142,35 @@ proc drop_if_unloaded {net} {
   odb::dbNet_destroy $net
 }
 
-proc stitch {chain in_port out_port block_in} {
+proc stitch {chain in_port out_port} {
   if {[string match $::scan(sync_first) [[lindex $chain end] getName]]} {
     set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
   }
-  set net [port_net $in_port]
+  set out_bterm [$::block findBTerm $out_port]
+  if {$out_bterm eq "NULL"} { error "no port $out_port" }
+  set old_net [$out_bterm getNet]
+  if {[llength $::blocks]} {
+    # The last block's scan output, which the netlist takes to the port.
+    if {$old_net eq "NULL"} { error "$out_port is not driven by the last block" }
+    set driver ""
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    if {$driver ne [lindex $::blocks end]} {
+      error "$out_port is driven by '$driver', not by the last block [lindex $::blocks end]"
+    }
+    set net $old_net
+  } else {
+    set net [port_net $in_port]
+  }
   foreach flop $chain {
     set scan_input [$flop findITerm SI]
     $scan_input connect $net
     set net [output_net $flop]
   }
-  if {[llength $::blocks]} {
-    # The first block's scan input leaves the port and takes this segment's
-    # end. The blocks are already chained to the scan output in the netlist.
-    set first [[$::block findInst [lindex $::blocks 0]] findITerm $block_in]
-    $first disconnect
-    $first connect $net
-  } else {
-    set bterm [$::block findBTerm $out_port]
-    set old_net [$bterm getNet]
-    $bterm disconnect
-    $bterm connect $net
+  $out_bterm disconnect
+  $out_bterm connect $net
+  if {![llength $::blocks]} {
     drop_if_unloaded $old_net
   }
   return [llength $chain]
@@ -167,11 +178,11 @@ proc stitch {chain in_port out_port block_in} {
 
 set index 0
 foreach slab [slabs $core_flops $scan(chains)] {
-  set length [stitch [chain_order $slab] "scan_in\[$index\]" "scan_out\[$index\]" "scan_in\[$index\]"]
+  set length [stitch [chain_order $slab] "scan_in\[$index\]" "scan_out\[$index\]"]
   puts "chain $index: $length flops"
   incr index
 }
-set length [stitch [chain_order $ring_flops] scan_ring_in scan_ring_out scan_ring_in]
+set length [stitch [chain_order $ring_flops] scan_ring_in scan_ring_out]
 puts "ring chain: $length flops"
 
 save_stage
