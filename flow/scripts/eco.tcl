@@ -17,7 +17,7 @@ set before [eco_snapshot]
 
 # REPAIR
 global_route -start_incremental
-eco_repair 0 $eco(setup_margin) $eco(hold_margin)
+eco_repair $eco(slew_margin) $eco(setup_margin) $eco(hold_margin)
 
 eco_legalise $before
 eco_route $before
