@@ -13,13 +13,18 @@ help:
 	@echo "make checks        the project's own checks (four-state, scan shift, flat timing)"
 
 # FUNCTION AT BOTH LEVELS
-ci-function:
+ci-function: ci-function-slice ci-function-top
+ci-function-slice:
 	signoff run signoff/ska_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice
+ci-function-top:
 	signoff run signoff/ska_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
 
-# The checks of the flow stop at placement, so the top takes the views of the
-# placed slice there.
-ci: ci-function
+# CI runs the function checks of both levels and the flow's checks side by
+# side, five jobs each. The checks of the flow stop at placement, so the top
+# takes the views of the placed slice there.
+ci:
+	$(MAKE) --no-print-directory -j3 ci-function-slice ci-function-top ci-layout SIGNOFF_JOBS=5
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow ci-floorplan ci-early FLOW_SLICE_VIEW_FROM=3_2_detail
 
 # FULL SIGN-OFF
@@ -47,4 +52,4 @@ signoff-checks: slice-gds top-gds
 -include flow/flow.mk
 -include checks/checks.mk
 
-.PHONY: help ci ci-function signoff $(SIGNOFF_STEPS)
+.PHONY: help ci ci-function ci-function-slice ci-function-top ci-layout signoff $(SIGNOFF_STEPS)

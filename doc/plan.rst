@@ -402,9 +402,10 @@ Changes after the freeze:
      - reason
    * - The IFT's assertions (``ska_ift``, ``ska_ift_park``) are armed once the
        slice's registered reset has been high for eight cycles in a row, rather
-       than whenever it is low. No functional logic changed; synthesis output
-       did change (28,532 against 29,125 cells with the same script), so the
-       slice is built again.
+       than whenever it is low. No functional logic changed, but synthesis
+       output did (a first form of the change gave 28,532 cells against 29,125
+       with the same script), so the slice is built again: 28,768 cells with
+       the registers named by word (run slice-rebuild).
      - Gate-level simulation of the top (run top-signoff-first, gatesim 0 of
        24): from a random start the registered reset reaches the slice only
        after four cycles, and an assertion fired at the first clocks on random
