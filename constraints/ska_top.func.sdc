@@ -21,6 +21,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# SLEW
+# The slices' views give their pins no slew limit, so a long net into a slice
+# went unbuffered (2.8 ns of slew at slice 0's ring inputs; 656 ps of wire
+# into slice 3 in flat timing). The cells' own limit holds at every pin.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
