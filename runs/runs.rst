@@ -252,3 +252,4 @@ Records, in this folder:
 - Slice: full sign-off run after the first ECO round
 - Top: balancing the clock stage's leaves (trial)
 - Top: first full pass to GDS and sign-off
+- Top: flat timing's worst paths into the slices
