@@ -235,6 +235,26 @@ before the tree is from the placer's routability estimate.
      - see record
      - 29,845
      - not recorded
+   * - slice-rebuild
+     - slice
+     - synthesis to GDS and views, one ECO round, Vt recovery
+     - -31.6
+     - -1.33
+     - +8.1 ps
+     - 0
+     - 0 (router)
+     - 35,298
+     - not recorded
+   * - top-eco
+     - top
+     - ECO round on top-pass1's routed database, Vt stage, fill, GDS
+     - -130.4
+     - -9.20
+     - -6.9 ps
+     - 0
+     - 0 (router)
+     - 30,890
+     - not recorded
 
 Records, in this folder:
 
@@ -253,3 +273,5 @@ Records, in this folder:
 - Top: balancing the clock stage's leaves (trial)
 - Top: first full pass to GDS and sign-off
 - Top: flat timing's worst paths into the slices
+- Slice: rebuild after the first RTL change since the freeze
+- Top: first ECO round on the routed database

@@ -7,7 +7,7 @@ for the spare banks, through detailed route, the Vt stage, fill and GDS, with
 no ECO round (``FLOW_TOP_ECO=0``; commit ``9460125`` for the stages up to
 detailed route). Then ``signoff run signoff/ska_top.toml -j 8`` on it (run
 ``top-signoff-first``), and the project's checks on the routed netlists.
-Picture: ``ska_top_routed.png`` (``make top-picture``).
+Picture: ``ska_top_routed.png`` (``make top-picture``) showed this pass until run ``top-eco`` replaced it.
 
 Stages (flow's own reports, SS and FF loaded)
 ---------------------------------------------

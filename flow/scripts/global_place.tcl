@@ -29,17 +29,20 @@ foreach net [$block getNets] {
   }
   foreach bterm [lrange $outputs 1 end] {
     set port [$bterm getName]
+    # Cell names carry no brackets: the sign-off's parasitics reader did not
+    # match tie_mem_cmd_data[15] with its SPEF name (run slice-rebuild).
+    set stem [string map {[ _ ] {}} $port]
     $bterm disconnect
     # Under the port's own name, the netlist needs no assignment.
     set own_net [odb::dbNet_create $block $port]
-    if {$own_net eq "NULL"} { set own_net [odb::dbNet_create $block "${port}_driven"] }
+    if {$own_net eq "NULL"} { set own_net [odb::dbNet_create $block "${stem}_driven"] }
     $bterm connect $own_net
     if {$tie ne ""} {
       set master [[$tie getInst] getMaster]
-      set inst [odb::dbInst_create $block $master "tie_${port}"]
+      set inst [odb::dbInst_create $block $master "tie_${stem}"]
       [$inst findITerm [[$tie getMTerm] getName]] connect $own_net
     } else {
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "buffer_${port}"]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "buffer_${stem}"]
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $own_net
     }

@@ -1,0 +1,62 @@
+Top: first ECO round on the routed database
+===========================================
+
+Run ``top-eco`` took the routed database of run ``top-pass1`` (stage
+``5_2_route``, built on the views of slice run ``slice-eco``) through one
+ECO round (``eco.tcl``), the Vt stage, fill and GDS, with the top's SDC
+holding the cells' slew limit at every pin (record "Top: flat timing's
+worst paths into the slices"), a 10% slew margin and, for setup,
+``-skip_buffer_removal``. Route threads 8. Picture:
+``runs/ska_top_routed.png``.
+
+First attempt
+-------------
+
+Without ``-skip_buffer_removal`` the round stopped at the first setup move
+with GRT-0703 (the incremental global router found no segment reaching a
+pin); the slice's rounds never met this. The setting is in the top's
+settings since.
+
+The round
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - before, extracted (SS)
+     - setup -129.5 ps, hold -22.0 ps, TNS -7.39 ns
+   * - slew repair
+     - 463 nets over the limit, up to 3.14 ns at slice 0's mem_fill_data[63];
+       752 buffers, 46 cells resized
+   * - setup repair (estimate)
+     - 158 endpoints; -40.2 ps left on 1 endpoint
+   * - hold repair
+     - 224 endpoints; 294 buffers
+   * - incremental route
+     - 1,129 cells new, resized or moved; 9,410 nets routed again;
+       20,550 violations after the first pass, 0 at the end; 101 minutes
+       for the whole round
+   * - after, extracted (SS)
+     - setup -130.4 ps, hold -6.9 ps, TNS -9.20 ns; 74 pins still over
+       the slew limit
+   * - Vt stage
+     - no cell moved (setup missed); 30,890 cells, SLVT 22.0%
+
+Reading
+-------
+
+Slew and hold came down; setup did not. The setup estimate of the repair
+(-40 ps) did not hold once the new buffers were routed: the worst path now
+runs from the copy sequencer's bank select to slice 3's request line
+(-130.4 ps at sign-off), launched at 652 ps from a leaf of the top's own
+tree and captured at slice 3's clock pin at 1,290 ps (290 ps after the edge),
+over about 850 ps of logic and long wires. The top's own registers launch
+late against the slices (the clock-tree item).
+
+The worst slew left is rsp_data[2] (0.672 ns): one tie cell drives all 19 of
+the top's constant outputs, 5 fF each. The flow gives each its own tie cell
+from the next placement on.
+
+Decision: adopted as the flow's default (``FLOW_TOP_ECO = 1``).
