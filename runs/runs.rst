@@ -255,6 +255,26 @@ before the tree is from the placer's routability estimate.
      - 0 (router)
      - 30,890
      - not recorded
+   * - slice-rebuild-signoff
+     - slice
+     - full sign-off run on slice-rebuild
+     - -31.6
+     - -1.33
+     - +7.9 ps
+     - 0
+     - 0 (sign-off deck)
+     - 35,298
+     - 5,010
+   * - top-eco-signoff
+     - top
+     - full sign-off run on top-eco
+     - -130.4
+     - -9.20
+     - -27.0 ps (FF)
+     - 0
+     - 0 (sign-off deck, 416 windows)
+     - 30,891
+     - 3,977
 
 Records, in this folder:
 

@@ -55,6 +55,27 @@ setup repair, -49.4 ps after hold repair). The ECO round recovered most of
 it but ends 14 ps short of the earlier slice. The 10% slew margin inserted
 11 buffers in 10 nets. Detailed route came back to 0 violations.
 
-Decision: the rebuilt slice carries the RTL change, which the top's gate
-simulation needs, so it replaces the earlier one; its setup miss is listed
-in the pending list with the figure of its sign-off run.
+Sign-off
+--------
+
+``signoff run signoff/ska_slice.toml -j 4`` on it (run
+``slice-rebuild-signoff``, 66 minutes, from a second checkout of commit
+``3ca42a1``, so lock reads N/A; excerpt
+``runs/excerpts/slice_signoff_rebuild.txt``): SIGNOFF FAIL, 19 checks pass.
+
+- Now passing: rtl (every register's next state matches the RTL; 1,906 of
+  19,552 compare points rest on random cycles), slew at FF, gatesim, equiv,
+  lvs, drc, mutants, coverage.
+- rtl and electrical read FAIL only because the pending list still held
+  their rows (removed since).
+- parasitics, power and ir: the tie cells of the constant outputs were
+  named ``tie_mem_cmd_data[15]`` and so on, which the parasitics reader
+  did not match, so 18 nets had no parasitics and power and ir did not run.
+  The flow names them without brackets since.
+- slack: setup -31.6 ps at SS (226 endpoints, TNS -1.33 ns), write history
+  to the cycle 7 forward select; hold +7.9 ps.
+- clocks: 63.7 ps of clock slew at TT on 4 pins (76.0 ps on 5 before).
+
+Decision: the top of this session (runs ``top-pass1``, ``top-eco``) keeps
+the earlier slice; the next build of the slice, from placement with the
+renamed tie cells, is the one the next top is built on.

@@ -59,4 +59,32 @@ The worst slew left is rsp_data[2] (0.672 ns): one tie cell drives all 19 of
 the top's constant outputs, 5 fF each. The flow gives each its own tie cell
 from the next placement on.
 
+Sign-off
+--------
+
+``signoff run signoff/ska_top.toml -j 8`` on it (run ``top-eco-signoff``,
+92 minutes; excerpt ``runs/excerpts/top_signoff_eco.txt``): SIGNOFF FAIL,
+21 checks pass, gatesim (24 of 24, after the RTL change that arms the
+slice's assertions) and drc (416 of 2,080 windows) among them.
+
+- slack: setup -130.4 ps at SS (210 endpoints, TNS -9.20 ns), the path
+  above; hold -7.5 ps at TT and -27.0 ps at FF on the req_data inputs; SS
+  hold passes. slack read FAIL only for a stale pending row (setup at TT,
+  which now passes).
+- clocks: port skew 71.4 ps (limit 50); ring_clk clock slew 276.4 ps at TT
+  on 156 pins. A malformed pending row made port skew read FAIL.
+- electrical: 74 pins over the slew limit at SS (254 before the round).
+- equiv, rtl (the slices' scan inputs), lvs (4 shorts of the slice's shared
+  tie net), ir (4.78% and 4.96%), record: as in the pending list.
+- levels: the slice it holds was judged before the RTL change.
+- Figures: 195.2 mW, wire 884,540 um, 30,891 cells.
+
+Project checks on the routed netlists (``make checks`` with the sign-off
+views; records in ``build/checks``): four-state and scan shift pass at both
+levels (the top's chains 3,458 to 3,459 flops and 271 on the ring, 0 of 200
+bits wrong); flat timing at func SS: setup -204.9 ps (into slice 3; slice 0
+-94.8 ps), hold +9.8 ps; at func FF: hold -19.4 ps; shift mode hold -11.8 ps (SS) and -30.1 ps (FF),
+unchanged, since the round repaired hold in functional mode only; core_clk skew 191.1 ps
+(SS) and 174.1 ps (FF), insertion delay 662.3 ps (SS).
+
 Decision: adopted as the flow's default (``FLOW_TOP_ECO = 1``).

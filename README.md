@@ -11,22 +11,27 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 ![ska_top after placement: four slices in a row, the spare banks at the centre of the north strip](runs/ska_top_placed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have
-been through a complete sign-off run. The slice (run `slice-eco-signoff`,
-record "Slice: full sign-off run after the first ECO round") is OPEN: 23
-checks pass, and setup (-17.3 ps at SS), slew at FF, clock slew on one leaf,
-the rtl register comparison and the record are open. The top's first full
-pass (run `top-pass1`, record "Top: first full pass to GDS and sign-off")
-is SIGNOFF FAIL: 20 checks pass, drc among them; slack, clocks,
-electrical, equiv, rtl, lvs, gatesim, ir and record fail, and levels is open
-while the slice is. Flat timing across both levels fails setup, hold, skew
-and insertion delay (see Open items).
+been through complete sign-off runs. The top (run `top-eco`: the first full
+pass `top-pass1` with one ECO round on its routed database, record "Top:
+first ECO round on the routed database") is SIGNOFF FAIL with 21 checks
+passing, gatesim and drc among them; setup, hold, port skew, ring_clk clock
+slew, slew, the slices' scan inputs (equiv, rtl), LVS shorts of the slice's
+shared tie net, IR drop and levels are open or failed. It holds the slice
+of run `slice-eco` (SIGNOFF OPEN in its run before the RTL change). The
+slice rebuilt from the changed RTL (run `slice-rebuild`, record "Slice:
+rebuild after the first RTL change since the freeze") passes rtl and slew
+now, and misses setup by 31.6 ps; its tie cells' names stopped parasitics,
+power and ir, which the flow has fixed for the next build. Flat timing
+across both levels fails setup, hold, skew and insertion delay (see Open
+items).
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
-plan (RTL freeze).
+plan (RTL freeze), with the one change since (the IFT's assertions armed
+after eight cycles of reset) and its reason.
 
 ## Targets and results
 
-Figures come from commit `e1a90fc` (the RTL) and the runs named; the run
+Figures come from the RTL of commit `e1a90fc` with its one change since the freeze (runs from `slice-rebuild` and `top-eco-signoff` on) and the runs named; the run
 records are in `runs/` under the titles given.
 
 | target | limit | measured | run |
@@ -34,22 +39,22 @@ records are in `runs/` under the titles given.
 | hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | bench `workload` |
 | key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | bench `latency`, `spare` |
 | slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
-| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup -17.3 ps at SS (96 endpoints), hold +8.9 ps at FF, after one ECO round (-35.8 ps before it) | `slice-eco-signoff`; `slice-margin10` |
+| slice setup and hold slack, routed, sign-off extraction | at least 0 | rebuilt slice: setup -31.6 ps at SS (226 endpoints), hold +7.9 ps; the slice the top holds: setup -17.3 ps (96 endpoints), hold +8.9 ps, after one ECO round | `slice-rebuild-signoff`; `slice-eco-signoff` |
 | top setup slack at placement (slices by their placed views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
-| top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | setup -129.5 ps at SS (167 endpoints), hold -40.3 ps at FF | `top-signoff-first` |
-| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 29,120 synthesised, 35,218 routed | `slice-margin10` |
-| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,681 synthesised, 29,845 routed | `top-pass1` |
-| cells, both levels (plan about 111,000) | | 171,637: 4 x 35,448 in the slices and 29,845 in the top | `slice-eco-signoff`, `top-pass1` |
-| SLVT share per level | at most 28% | slice 27.0%, top 22.7% | `slice-eco`, `top-pass1` (`make check-flat-timing`) |
-| core_clk skew across both levels | 100 ps | 186.6 ps at SS, 169.8 ps at FF | `top-pass1` (`make check-flat-timing`) |
-| core_clk insertion delay | 595 ps | 660.4 ps at SS, flat | `top-pass1` (`make check-flat-timing`) |
-| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.43%, top 4.78% (VDD) and 4.96% (VSS) | `slice-eco-signoff`, `top-signoff-first` |
+| top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | after one ECO round: setup -130.4 ps at SS (210 endpoints), hold -27.0 ps at FF (43 endpoints); before it -129.5 ps and -40.3 ps | `top-eco-signoff`; `top-signoff-first` |
+| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,768 synthesised, 35,298 routed (rebuilt slice) | `slice-rebuild` |
+| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,675 synthesised, 30,891 routed | `top-eco` |
+| cells, both levels (plan about 111,000) | | 172,683: 4 x 35,448 in the slices the top holds and 30,891 in the top | `slice-eco-signoff`, `top-eco` |
+| SLVT share per level | at most 28% | slice 27.0% (both builds), top 22.0% | `slice-rebuild`, `top-eco` (`make check-flat-timing`) |
+| core_clk skew across both levels | 100 ps | 191.1 ps at SS, 174.1 ps at FF | `top-eco` (`make check-flat-timing`) |
+| core_clk insertion delay | 595 ps | 662.3 ps at SS, flat | `top-eco` (`make check-flat-timing`) |
+| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.43% (`slice-eco-signoff`; not run on the rebuilt slice), top 4.78% (VDD) and 4.96% (VSS) | `top-eco-signoff` |
 | slice power on the workload, SS | | 42.8 mW, 29.1 mW of it in the SRAM macros | `slice-margin10` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
-| flat timing, four contexts | no negative slack | setup -262.1 ps (func, SS, into slice 3), hold -30.5 ps (func, FF) | `top-pass1` (`make check-flat-timing`) |
+| flat timing, four contexts | no negative slack | setup -204.9 ps (func, SS, into slice 3), hold -19.4 ps (func, FF) and -30.1 ps (shift, FF) | `top-eco` (`make check-flat-timing`) |
 | mutants caught, all modules and control | 85% and 70% | slice 86.7% and 70.0% (`slice-margin10`, again in run mut_slice); top 93.3% and 75.0% (run mut_top), both with the bench's power-on fix | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
-| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 0 of 24 (an assertion in the slice's RTL at the first clock) | `slice-eco-signoff`, `top-signoff-first` |
+| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-rebuild-signoff`, `top-eco-signoff` |
 
 ## Requirements
 
@@ -77,7 +82,7 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models at their sizes (about 4 minutes) |
 | `make slice-place`, `make top-place` | synthesis through detailed placement of a level |
-| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, ECO rounds on the routed database (setup, hold and slew repair, incremental route; `FLOW_ECO` counts them: 1 by default, 2 adds a round that also splits slow clock leaves, 0 leaves both out; `FLOW_TOP_ECO` sets the top's count, 0 by default), Vt recovery, fill and GDS |
+| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, ECO rounds on the routed database (setup, hold and slew repair, incremental route; `FLOW_ECO` counts them: 1 by default, 2 adds a round that also splits slow clock leaves, 0 leaves both out; `FLOW_TOP_ECO` sets the top's count, 1 by default), Vt recovery, fill and GDS |
 | `make slice-picture`, `make top-picture` | a picture of the level's GDS (`runs/ska_slice_routed.png` is one) |
 | `make slice-abstract` | the slice's LEF and Liberty (SS, TT, FF) for the top, from the routed slice |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the project's checks on the routed netlists |
@@ -106,56 +111,58 @@ stage when the content of its inputs changes.
 
 ## Open items
 
-Slice, from its full sign-off run after the first ECO round
-(`slice-eco-signoff`, record "Slice: full sign-off run after the first ECO
-round"; SIGNOFF OPEN, 23 checks pass):
+Every miss is on `signoff/pending` with its figure and run.
 
-- Setup misses by 17.3 ps at SS (96 endpoints, TNS -0.516 ns), read-stage
-  tag to the cycle 7 data code. The first ECO round took it from -35.8 ps
-  (run `slice-margin10`). A second round that also split slow clock leaves
-  made it -54.0 ps and hold -5.7 ps (run `slice-eco2`, record "Slice: second
-  ECO round with split clock leaves"); it is not used (`FLOW_ECO=2` runs it).
-- 22 pins exceed the 0.32 ns slew limit at FF (up to 0.335 ns), all loads of
-  one net that reads 0.316 ns at SS, where the flow repairs.
-- 5 register clock pins of core_clk leaf 109 (IFT) have 76.0 ps of clock
-  slew at TT (limit 60); the leaf's driver is already the largest buffer.
-- rtl: 466 of 6,127 registers' next states are reported as differing from
-  the RTL, all in the IFT. Synthesis names the registers of an unpacked
-  array by pairs of words (`u_ift.wb_buffer[0][0..255]` holds words 0 and 1),
-  so the check pairs them with the wrong RTL words; equiv and gatesim pass.
+Slice, rebuilt from the changed RTL (`slice-rebuild`, sign-off run
+`slice-rebuild-signoff`: SIGNOFF FAIL, 19 checks pass; rtl, slew at FF,
+gatesim, equiv, lvs, drc and mutants pass):
+
+- Setup misses by 31.6 ps at SS (226 endpoints, TNS -1.33 ns), write history
+  to the cycle 7 forward select; the earlier slice missed by 17.3 ps. The new
+  netlist placed worse and took 729 hold buffers at global route, against
+  280.
+- The constant outputs' tie cells were named with brackets, which the
+  parasitics reader did not match: parasitics failed on 18 nets and power
+  and ir did not run. The flow names them without brackets since; the slice
+  must be placed again to carry it.
+- 4 register clock pins have 63.7 ps of clock slew at TT (limit 60).
 - record: `runs/signoff.csv` has no row yet; it is written by a run with
   `--record` once the figures settle.
 
-Top, from its first full pass (`top-pass1`, record "Top: first full pass
-to GDS and sign-off"): routed to GDS with no ECO round, `signoff run` on it
-(`top-signoff-first`, 98 min on 8 jobs: SIGNOFF FAIL, 20 checks pass, drc,
-routing, bench, coverage and mutants among them) and the project's checks
-on the routed netlists. Every miss is on `signoff/pending` with its figure:
+Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
+`top-eco-signoff`, 92 min on 8 jobs: SIGNOFF FAIL, 21 checks pass):
 
-- Setup -129.5 ps at SS (167 endpoints, TNS -7.34 ns), copy sequencer to
-  the spare banks' read data; hold -14.6 to -40.3 ps on the req_data inputs
-  to the port registers; 254 pins over the slew limit, worst 1.1 ns on
-  unbuffered scan wires.
-- Clocks: port skew 71.5 ps (limit 50) and 262 ps of clock slew on ring_clk
-  register pins at TT (limit 60). The top's own registers spread over
-  116 ps; a trial that balanced the leaves cost the request lines setup
-  (record "Top: balancing the clock stage's leaves").
-- equiv and rtl: the slices' scan inputs, rewired by the stitching, differ;
-  lvs: four shorts where four constant outputs of a slice share a tie net
-  inside it; gatesim: an assertion of the slice's RTL fires at the first
-  clock, before the reset has reached the slice; IR drop 4.8% and 5.0%
-  (limit 2.0%).
+- Setup -130.4 ps at SS (210 endpoints, TNS -9.20 ns), copy sequencer to
+  slice 3's request line: the top's own registers launch at about 650 ps,
+  while the slices' clock pins are at 290 ps. Hold -7.5 ps at TT and
+  -27.0 ps at FF on the req_data inputs. 74 pins over the slew limit, worst
+  a tie cell that drives all 19 of the top's constant outputs.
+- Clocks: port skew 71.4 ps (limit 50); 276 ps of clock slew on ring_clk
+  register pins at TT (limit 60), where one leaf drives the ring node's
+  outputs from 130 um away.
+- equiv and rtl: the slices' scan inputs, which the stitching rewired; the
+  flow now stitches the top's segment after the last slice. lvs: four
+  shorts of the earlier slice's shared tie net. Both take effect when the
+  top is placed again on the rebuilt slice.
+- IR drop 4.78% and 4.96% (limit 2.0%): the check draws each slice's power
+  at the middle of each of its M6 supply pins, and half of the drop is the
+  last few um of M6 from the nearest M7 strap; the top's own cells see at
+  most 0.96%. The grid is not yet fed at stated bump locations
+  (`power.sources`); denser M7 straps over the slices and M8/M9 at half
+  the pitch are the next step.
+- levels: the slice the top holds was judged before the RTL change.
 - Flat timing (`make check-flat-timing`, routed netlists and sign-off's
   parasitics of both levels, all four slice contexts, both modes, SS and
-  FF): setup -262.1 ps into slice 3 at SS, hold -30.5 ps at FF; core_clk
-  skew 186.6 ps (limit 100) and insertion delay 660.4 ps (limit 595). Scan
+  FF): setup -204.9 ps into slice 3 at SS, hold -19.4 ps at FF in
+  functional and -30.1 ps in shift mode; core_clk
+  skew 191.1 ps (limit 100) and insertion delay 662.3 ps (limit 595). Scan
   shift passes through every chain at both levels; the four-state reset
   simulation passes.
 - `make signoff` has not run from a clean checkout to its end. From this
-  pass's stages (8 threads for routing): slice about 3 hours with its ECO
-  round, top about 3 hours 50 minutes, sign-off runs about 70 minutes each
-  and the project's checks about 45 minutes: about 9 hours in all, an
-  estimate only.
+  session's stages (8 threads for routing): slice 164 minutes with its ECO
+  round, top about 4 hours with its ECO round, sign-off runs 66 and 92
+  minutes and the project's checks about 60 minutes: about 9 hours in all,
+  an estimate only.
 
 Plan and flow:
 
@@ -166,5 +173,6 @@ Plan and flow:
 - Detailed routing of the slice took 51 minutes on 8 threads (13,438
   violations after the first pass), twice the previous run, after hold repair
   with 10 ps of margin added 4,181 buffers at the clock stage.
-- CI takes well over its 20-minute aim, mostly in building the bench twice,
-  coverage and drawing mutants at both levels.
+- CI took 40 minutes against its 20-minute aim, mostly in building the bench
+  twice, coverage and drawing mutants at both levels; the two levels' checks
+  now run side by side, and the effect is not yet measured.
