@@ -83,8 +83,8 @@ Project checks on the routed netlists (``make checks`` with the sign-off
 views; records in ``build/checks``): four-state and scan shift pass at both
 levels (the top's chains 3,458 to 3,459 flops and 271 on the ring, 0 of 200
 bits wrong); flat timing at func SS: setup -204.9 ps (into slice 3; slice 0
--94.8 ps), hold +9.8 ps; at func FF: hold -19.4 ps; shift mode hold -11.8 ps (SS) and -30.1 ps (FF),
-unchanged, since the round repaired hold in functional mode only; core_clk skew 191.1 ps
+-94.8 ps), hold +9.8 ps; at func FF: hold -19.4 ps; shift mode hold +9.2 ps (SS) and -18.8 ps (FF),
+against -11.8 and -30.1 ps before the round; core_clk skew 191.1 ps
 (SS) and 174.1 ps (FF), insertion delay 662.3 ps (SS).
 
 Decision: adopted as the flow's default (``FLOW_TOP_ECO = 1``).

@@ -51,7 +51,7 @@ records are in `runs/` under the titles given.
 | static IR drop per rail | slice 1.0%, top 2.0% | slice 0.43% (`slice-eco-signoff`; not run on the rebuilt slice), top 4.78% (VDD) and 4.96% (VSS) | `top-eco-signoff` |
 | slice power on the workload, SS | | 42.8 mW, 29.1 mW of it in the SRAM macros | `slice-margin10` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
-| flat timing, four contexts | no negative slack | setup -204.9 ps (func, SS, into slice 3), hold -19.4 ps (func, FF) and -30.1 ps (shift, FF) | `top-eco` (`make check-flat-timing`) |
+| flat timing, four contexts | no negative slack | setup -204.9 ps (func, SS, into slice 3), hold -19.4 ps (func, FF) and -18.8 ps (shift, FF) | `top-eco` (`make check-flat-timing`) |
 | mutants caught, all modules and control | 85% and 70% | slice 86.7% and 70.0% (`slice-margin10`, again in run mut_slice); top 93.3% and 75.0% (run mut_top), both with the bench's power-on fix | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
 | bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-rebuild-signoff`, `top-eco-signoff` |
@@ -154,7 +154,7 @@ Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
 - Flat timing (`make check-flat-timing`, routed netlists and sign-off's
   parasitics of both levels, all four slice contexts, both modes, SS and
   FF): setup -204.9 ps into slice 3 at SS, hold -19.4 ps at FF in
-  functional and -30.1 ps in shift mode; core_clk
+  functional and -18.8 ps in shift mode; core_clk
   skew 191.1 ps (limit 100) and insertion delay 662.3 ps (limit 595). Scan
   shift passes through every chain at both levels; the four-state reset
   simulation passes.
