@@ -21,7 +21,8 @@ of run `slice-eco` (SIGNOFF OPEN in its run before the RTL change). The
 slice rebuilt from the changed RTL (run `slice-rebuild`, record "Slice:
 rebuild after the first RTL change since the freeze") passes rtl and slew
 now, and misses setup by 31.6 ps; its tie cells' names stopped parasitics,
-power and ir, which the flow has fixed for the next build. Flat timing
+power and ir (the flow now names them without brackets, untried until the
+slice is placed again). Flat timing
 across both levels fails setup, hold, skew and insertion delay (see Open
 items).
 
@@ -31,8 +32,9 @@ after eight cycles of reset) and its reason.
 
 ## Targets and results
 
-Figures come from the RTL of commit `e1a90fc` with its one change since the freeze (runs from `slice-rebuild` and `top-eco-signoff` on) and the runs named; the run
-records are in `runs/` under the titles given.
+Figures come from the RTL of commit `e1a90fc`, with its one change since
+the freeze from runs `slice-rebuild` and `top-eco-signoff` on, and from the
+runs named; the run records are in `runs/` under the titles given.
 
 | target | limit | measured | run |
 |---|---|---|---|
