@@ -63,8 +63,11 @@ set route(clock_layers)  {M4 M6}
 set cts(macro_clock_pin)  clk
 set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts(cluster_size)     20
-set cts(cluster_diameter) 40
+# Leaves of up to 16 sinks within 30 um: in run slice-rebuild-signoff the
+# pins over the 60 ps clock slew limit at TT sat on a leaf of 21 sinks
+# spread over 38 um (clknet_leaf_175).
+set cts(cluster_size)     16
+set cts(cluster_diameter) 30
 # Margins are in the library's unit, ps.
 set cts(hold_margin)      10
 set cts(clock_slew_target) 50
