@@ -17,8 +17,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 40 -offset 10
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 40 -offset 10
+# M8 and M9 at a 20 um pitch: at 40 um the M8 next to each feed point made
+# 9 mV of the 33.5 mV drop in run top-eco-signoff.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 20 -offset 5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 20 -offset 5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -27,9 +29,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# M7 straps cross each slice's M6 supply pins and reach the mesh above.
+# M7 straps cross each slice's M6 supply pins and reach the mesh above, at
+# half the core grid's pitch. A slice's supply pins run the width of its core
+# and the slice's current is taken at each pin's middle, the slice's centre
+# line; at a 10.8 um pitch the nearest VDD strap stood 4.3 um from it, whose
+# M6 made 16 mV of the 33.5 mV drop in run top-eco-signoff. The offset puts
+# a pair of straps on that line (power(slice_strap_offset)).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells ska_slice -halo {2 2 2 2}
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset $power(slice_strap_offset)
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 

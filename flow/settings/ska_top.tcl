@@ -45,6 +45,11 @@ set power(rail_layers)  {M1 M2}
 set power(strap_layers) {M5 M6 M7 M8 M9}
 set power(pin_layer)    M9
 set power(top_layer)    M9
+# Offset (um) of the M7 straps over a slice, chosen so that one VSS and VDD
+# pair stands on the slice's core centre line, where the sign-off takes each
+# supply pin's current. On slice 0 (line at x = 103.452 um) the power stage
+# put VSS at 102.908 to 103.452 um and VDD at 103.644 to 104.188 um.
+set power(slice_strap_offset) 1.348
 
 # SCAN
 set scan(chains)      8
@@ -69,8 +74,12 @@ set cts(ring_clock)       ring_clk
 set cts(macro_clock_pin)  clk
 # The trunk and its chain use masters that the tree builder does not, since
 # it leaves alone a net that already has one of its own buffers.
-set cts(trunk_buffer)     BUFx16f_ASAP7_75t_L
+set cts(trunk_buffer)     BUFx16f_ASAP7_75t_SL
 set cts(trunk_offset)     3.0
+# Longest run (um) between two trunk buffers. At 50 um a stage took 33 ps
+# with 15 ps of slew, nearly all of it the buffer's own delay, and the ten
+# stages brought the slices' clock pins to 380 ps at placement.
+set cts(trunk_step)       100.0
 set cts(chain_buffer)     BUFx6f_ASAP7_75t_L
 set cts(balance_step)     15.0
 set cts(max_chain)        24
