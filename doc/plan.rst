@@ -349,17 +349,27 @@ core_clk enters at the north centre and runs as an H-tree whose four leaves are
 the slices' clock pins, so all four contexts see the same trunk delay. An
 entry buffer stands at the port, the root at the centre of the four slice
 clock pins in the band above the slices, one buffer between each pair and one
-above each pin. The top's own registers hang on a tap beside the root, and a
-chain of buffers ahead of the tap balances their mean arrival to that of the
-slices' registers (the slice pin's arrival plus the slice's own mean insertion
-delay, which its routed view reports). Inside the slice the SRAM clock pins
-are taken off the tree while it is built and then hung on the nearest leaf of
-the register tree, so the macros are clocked with their registers. Targets
-across both levels: skew 100 ps, insertion delay 595 ps. Slices route M1 to M6
-with power on M1, M2, M5 and M6 (supply pins on M6, M5 straps over the macros'
-M4 rails). The top routes signals to M7 and adds an M8/M9 mesh. Static IR drop
-is 3% per rail, shared as 1.0% in the slice and 2.0% at the top, with 3 mW per
-active SRAM macro.
+above each pin. Every run of the trunk carries evenly spaced repeaters at most
+100 um apart, the same on each branch, and the trunk is kept out of later
+repair. The top's own registers and clock gates hang on four taps, one beside
+each slice's last trunk buffer and fed with it, each taking the registers
+nearest that slice. A chain of buffers ahead of each tap balances its
+registers' mean arrival to that of the slice's registers (the slice pin's
+arrival plus the slice's own mean insertion delay, which its routed view
+reports), and leaves whose registers still arrive early get buffers of their
+own. Leaf buffers that the tree builder left far from their registers are
+moved to them, and each slice's ring_clk pin gets a buffer beside it. Inside
+the slice the SRAM clock pins are taken off the tree while it is built and
+then hung on the nearest leaf of the register tree, so the macros are clocked
+with their registers. Targets across both levels: skew 100 ps, insertion
+delay 595 ps.
+
+Slices route M1 to M6 with power on M1, M2, M5 and M6 (supply pins on M6, M5
+straps over the macros' M4 rails). The top routes signals to M7 and adds an
+M8/M9 mesh at a 20 um pitch, fed at bumps on a 40 um array with VDD and VSS
+alternating. Over each slice the top's M7 straps stand at 5.4 um, with a VDD
+and VSS pair on the slice's centre line. Static IR drop is 3% per rail, shared
+as 1.0% in the slice and 2.0% at the top, with 3 mW per active SRAM macro.
 
 Port budgets
 ------------

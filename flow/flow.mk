@@ -169,6 +169,17 @@ $(eval $(call flow_stage,ska_top,6_1_final,$(FLOW_TOP)/5_4_vt.odb,finish.tcl,,$(
 $(eval $(call flow_gds,ska_top,$(abspath $(FLOW_SLICE)/ska_slice.lef),$(FLOW_SLICE)/ska_slice.gds))
 $(eval $(call flow_picture,ska_top))
 
+# BUMPS
+# The sign-off's supply feed points follow the top's grid.
+.PHONY: bumps
+bumps: $(FLOW_TOP)/2_4_power.odb
+	@SETTINGS=$(FLOW_SETTINGS)/ska_top.tcl DESIGN=ska_top VT="$(FLOW_VT)" STAGE_IN=$< OUT=$(FLOW_TOP)/bumps.toml \
+	  EXTRA_LEFS=$(FLOW_SLICE)/ska_slice.lef EXTRA_LIBS=$(FLOW_SLICE)/ska_slice_CORNER.lib \
+	  $(FLOW_OPENROAD) -exit -no_init -no_splash flow/scripts/bumps.tcl > $(FLOW_TOP)/logs/bumps.log 2>&1 \
+	  || { tail -20 $(FLOW_TOP)/logs/bumps.log; exit 1; }
+	@sed -i -e '/^# BEGIN BUMPS/,/^# END BUMPS/{//!d}' -e '/^# BEGIN BUMPS/r $(FLOW_TOP)/bumps.toml' signoff/ska_top.toml
+	@tail -1 $(FLOW_TOP)/logs/bumps.log
+
 # REPORTS
 # $(1) level, $(2) environment
 define flow_report

@@ -106,3 +106,614 @@ reason = "the tag is the slice number over the slice's 6-bit entry field; a slic
 what = "constant_output"
 names = ["rsp_data[2]"]
 reason = "the top bit of the 3-bit response status: statuses run from 0 to 3 only (interface note, Response status)"
+
+# POWER
+# The mesh is fed at the bumps only. The feed points are written by
+# flow/scripts/bumps.tcl from the top's grid (make bumps), up to END BUMPS.
+[power]
+# BEGIN BUMPS
+sources.VDD = [
+  ["M9", 9.560, 17.820],
+  ["M9", 9.560, 21.820],
+  ["M9", 9.560, 25.820],
+  ["M9", 9.560, 29.820],
+  ["M9", 9.560, 33.820],
+  ["M9", 89.560, 17.820],
+  ["M9", 89.560, 21.820],
+  ["M9", 89.560, 25.820],
+  ["M9", 89.560, 29.820],
+  ["M9", 89.560, 33.820],
+  ["M9", 169.560, 17.820],
+  ["M9", 169.560, 21.820],
+  ["M9", 169.560, 25.820],
+  ["M9", 169.560, 29.820],
+  ["M9", 169.560, 33.820],
+  ["M9", 249.560, 17.820],
+  ["M9", 249.560, 21.820],
+  ["M9", 249.560, 25.820],
+  ["M9", 249.560, 29.820],
+  ["M9", 249.560, 33.820],
+  ["M9", 329.560, 17.820],
+  ["M9", 329.560, 21.820],
+  ["M9", 329.560, 25.820],
+  ["M9", 329.560, 29.820],
+  ["M9", 329.560, 33.820],
+  ["M9", 409.560, 17.820],
+  ["M9", 409.560, 21.820],
+  ["M9", 409.560, 25.820],
+  ["M9", 409.560, 29.820],
+  ["M9", 409.560, 33.820],
+  ["M9", 489.560, 17.820],
+  ["M9", 489.560, 21.820],
+  ["M9", 489.560, 25.820],
+  ["M9", 489.560, 29.820],
+  ["M9", 489.560, 33.820],
+  ["M9", 569.560, 17.820],
+  ["M9", 569.560, 21.820],
+  ["M9", 569.560, 25.820],
+  ["M9", 569.560, 29.820],
+  ["M9", 569.560, 33.820],
+  ["M9", 649.560, 17.820],
+  ["M9", 649.560, 21.820],
+  ["M9", 649.560, 25.820],
+  ["M9", 649.560, 29.820],
+  ["M9", 649.560, 33.820],
+  ["M9", 729.560, 17.820],
+  ["M9", 729.560, 21.820],
+  ["M9", 729.560, 25.820],
+  ["M9", 729.560, 29.820],
+  ["M9", 729.560, 33.820],
+  ["M9", 49.560, 57.820],
+  ["M9", 49.560, 61.820],
+  ["M9", 49.560, 65.820],
+  ["M9", 49.560, 69.820],
+  ["M9", 49.560, 73.820],
+  ["M9", 129.560, 57.820],
+  ["M9", 129.560, 61.820],
+  ["M9", 129.560, 65.820],
+  ["M9", 129.560, 69.820],
+  ["M9", 129.560, 73.820],
+  ["M9", 209.560, 57.820],
+  ["M9", 209.560, 61.820],
+  ["M9", 209.560, 65.820],
+  ["M9", 209.560, 69.820],
+  ["M9", 209.560, 73.820],
+  ["M9", 289.560, 57.820],
+  ["M9", 289.560, 61.820],
+  ["M9", 289.560, 65.820],
+  ["M9", 289.560, 69.820],
+  ["M9", 289.560, 73.820],
+  ["M9", 369.560, 57.820],
+  ["M9", 369.560, 61.820],
+  ["M9", 369.560, 65.820],
+  ["M9", 369.560, 69.820],
+  ["M9", 369.560, 73.820],
+  ["M9", 449.560, 57.820],
+  ["M9", 449.560, 61.820],
+  ["M9", 449.560, 65.820],
+  ["M9", 449.560, 69.820],
+  ["M9", 449.560, 73.820],
+  ["M9", 529.560, 57.820],
+  ["M9", 529.560, 61.820],
+  ["M9", 529.560, 65.820],
+  ["M9", 529.560, 69.820],
+  ["M9", 529.560, 73.820],
+  ["M9", 609.560, 57.820],
+  ["M9", 609.560, 61.820],
+  ["M9", 609.560, 65.820],
+  ["M9", 609.560, 69.820],
+  ["M9", 609.560, 73.820],
+  ["M9", 689.560, 57.820],
+  ["M9", 689.560, 61.820],
+  ["M9", 689.560, 65.820],
+  ["M9", 689.560, 69.820],
+  ["M9", 689.560, 73.820],
+  ["M9", 769.560, 57.820],
+  ["M9", 769.560, 61.820],
+  ["M9", 769.560, 65.820],
+  ["M9", 769.560, 69.820],
+  ["M9", 769.560, 73.820],
+  ["M9", 9.560, 97.820],
+  ["M9", 9.560, 101.820],
+  ["M9", 9.560, 105.820],
+  ["M9", 9.560, 109.820],
+  ["M9", 9.560, 113.820],
+  ["M9", 89.560, 97.820],
+  ["M9", 89.560, 101.820],
+  ["M9", 89.560, 105.820],
+  ["M9", 89.560, 109.820],
+  ["M9", 89.560, 113.820],
+  ["M9", 169.560, 97.820],
+  ["M9", 169.560, 101.820],
+  ["M9", 169.560, 105.820],
+  ["M9", 169.560, 109.820],
+  ["M9", 169.560, 113.820],
+  ["M9", 249.560, 97.820],
+  ["M9", 249.560, 101.820],
+  ["M9", 249.560, 105.820],
+  ["M9", 249.560, 109.820],
+  ["M9", 249.560, 113.820],
+  ["M9", 329.560, 97.820],
+  ["M9", 329.560, 101.820],
+  ["M9", 329.560, 105.820],
+  ["M9", 329.560, 109.820],
+  ["M9", 329.560, 113.820],
+  ["M9", 409.560, 97.820],
+  ["M9", 409.560, 101.820],
+  ["M9", 409.560, 105.820],
+  ["M9", 409.560, 109.820],
+  ["M9", 409.560, 113.820],
+  ["M9", 489.560, 97.820],
+  ["M9", 489.560, 101.820],
+  ["M9", 489.560, 105.820],
+  ["M9", 489.560, 109.820],
+  ["M9", 489.560, 113.820],
+  ["M9", 569.560, 97.820],
+  ["M9", 569.560, 101.820],
+  ["M9", 569.560, 105.820],
+  ["M9", 569.560, 109.820],
+  ["M9", 569.560, 113.820],
+  ["M9", 649.560, 97.820],
+  ["M9", 649.560, 101.820],
+  ["M9", 649.560, 105.820],
+  ["M9", 649.560, 109.820],
+  ["M9", 649.560, 113.820],
+  ["M9", 729.560, 97.820],
+  ["M9", 729.560, 101.820],
+  ["M9", 729.560, 105.820],
+  ["M9", 729.560, 109.820],
+  ["M9", 729.560, 113.820],
+  ["M9", 49.560, 137.820],
+  ["M9", 49.560, 141.820],
+  ["M9", 49.560, 145.820],
+  ["M9", 49.560, 149.820],
+  ["M9", 49.560, 153.820],
+  ["M9", 129.560, 137.820],
+  ["M9", 129.560, 141.820],
+  ["M9", 129.560, 145.820],
+  ["M9", 129.560, 149.820],
+  ["M9", 129.560, 153.820],
+  ["M9", 209.560, 137.820],
+  ["M9", 209.560, 141.820],
+  ["M9", 209.560, 145.820],
+  ["M9", 209.560, 149.820],
+  ["M9", 209.560, 153.820],
+  ["M9", 289.560, 137.820],
+  ["M9", 289.560, 141.820],
+  ["M9", 289.560, 145.820],
+  ["M9", 289.560, 149.820],
+  ["M9", 289.560, 153.820],
+  ["M9", 369.560, 137.820],
+  ["M9", 369.560, 141.820],
+  ["M9", 369.560, 145.820],
+  ["M9", 369.560, 149.820],
+  ["M9", 369.560, 153.820],
+  ["M9", 449.560, 137.820],
+  ["M9", 449.560, 141.820],
+  ["M9", 449.560, 145.820],
+  ["M9", 449.560, 149.820],
+  ["M9", 449.560, 153.820],
+  ["M9", 529.560, 137.820],
+  ["M9", 529.560, 141.820],
+  ["M9", 529.560, 145.820],
+  ["M9", 529.560, 149.820],
+  ["M9", 529.560, 153.820],
+  ["M9", 609.560, 137.820],
+  ["M9", 609.560, 141.820],
+  ["M9", 609.560, 145.820],
+  ["M9", 609.560, 149.820],
+  ["M9", 609.560, 153.820],
+  ["M9", 689.560, 137.820],
+  ["M9", 689.560, 141.820],
+  ["M9", 689.560, 145.820],
+  ["M9", 689.560, 149.820],
+  ["M9", 689.560, 153.820],
+  ["M9", 769.560, 137.820],
+  ["M9", 769.560, 141.820],
+  ["M9", 769.560, 145.820],
+  ["M9", 769.560, 149.820],
+  ["M9", 769.560, 153.820],
+  ["M9", 9.560, 177.820],
+  ["M9", 9.560, 181.820],
+  ["M9", 9.560, 185.820],
+  ["M9", 9.560, 189.820],
+  ["M9", 9.560, 193.820],
+  ["M9", 89.560, 177.820],
+  ["M9", 89.560, 181.820],
+  ["M9", 89.560, 185.820],
+  ["M9", 89.560, 189.820],
+  ["M9", 89.560, 193.820],
+  ["M9", 169.560, 177.820],
+  ["M9", 169.560, 181.820],
+  ["M9", 169.560, 185.820],
+  ["M9", 169.560, 189.820],
+  ["M9", 169.560, 193.820],
+  ["M9", 249.560, 177.820],
+  ["M9", 249.560, 181.820],
+  ["M9", 249.560, 185.820],
+  ["M9", 249.560, 189.820],
+  ["M9", 249.560, 193.820],
+  ["M9", 329.560, 177.820],
+  ["M9", 329.560, 181.820],
+  ["M9", 329.560, 185.820],
+  ["M9", 329.560, 189.820],
+  ["M9", 329.560, 193.820],
+  ["M9", 409.560, 177.820],
+  ["M9", 409.560, 181.820],
+  ["M9", 409.560, 185.820],
+  ["M9", 409.560, 189.820],
+  ["M9", 409.560, 193.820],
+  ["M9", 489.560, 177.820],
+  ["M9", 489.560, 181.820],
+  ["M9", 489.560, 185.820],
+  ["M9", 489.560, 189.820],
+  ["M9", 489.560, 193.820],
+  ["M9", 569.560, 177.820],
+  ["M9", 569.560, 181.820],
+  ["M9", 569.560, 185.820],
+  ["M9", 569.560, 189.820],
+  ["M9", 569.560, 193.820],
+  ["M9", 649.560, 177.820],
+  ["M9", 649.560, 181.820],
+  ["M9", 649.560, 185.820],
+  ["M9", 649.560, 189.820],
+  ["M9", 649.560, 193.820],
+  ["M9", 729.560, 177.820],
+  ["M9", 729.560, 181.820],
+  ["M9", 729.560, 185.820],
+  ["M9", 729.560, 189.820],
+  ["M9", 729.560, 193.820],
+  ["M9", 49.560, 217.820],
+  ["M9", 49.560, 221.820],
+  ["M9", 49.560, 225.820],
+  ["M9", 49.560, 229.820],
+  ["M9", 49.560, 233.820],
+  ["M9", 129.560, 217.820],
+  ["M9", 129.560, 221.820],
+  ["M9", 129.560, 225.820],
+  ["M9", 129.560, 229.820],
+  ["M9", 129.560, 233.820],
+  ["M9", 209.560, 217.820],
+  ["M9", 209.560, 221.820],
+  ["M9", 209.560, 225.820],
+  ["M9", 209.560, 229.820],
+  ["M9", 209.560, 233.820],
+  ["M9", 289.560, 217.820],
+  ["M9", 289.560, 221.820],
+  ["M9", 289.560, 225.820],
+  ["M9", 289.560, 229.820],
+  ["M9", 289.560, 233.820],
+  ["M9", 369.560, 217.820],
+  ["M9", 369.560, 221.820],
+  ["M9", 369.560, 225.820],
+  ["M9", 369.560, 229.820],
+  ["M9", 369.560, 233.820],
+  ["M9", 449.560, 217.820],
+  ["M9", 449.560, 221.820],
+  ["M9", 449.560, 225.820],
+  ["M9", 449.560, 229.820],
+  ["M9", 449.560, 233.820],
+  ["M9", 529.560, 217.820],
+  ["M9", 529.560, 221.820],
+  ["M9", 529.560, 225.820],
+  ["M9", 529.560, 229.820],
+  ["M9", 529.560, 233.820],
+  ["M9", 609.560, 217.820],
+  ["M9", 609.560, 221.820],
+  ["M9", 609.560, 225.820],
+  ["M9", 609.560, 229.820],
+  ["M9", 609.560, 233.820],
+  ["M9", 689.560, 217.820],
+  ["M9", 689.560, 221.820],
+  ["M9", 689.560, 225.820],
+  ["M9", 689.560, 229.820],
+  ["M9", 689.560, 233.820],
+  ["M9", 769.560, 217.820],
+  ["M9", 769.560, 221.820],
+  ["M9", 769.560, 225.820],
+  ["M9", 769.560, 229.820],
+  ["M9", 769.560, 233.820],
+]
+sources.VSS = [
+  ["M9", 47.160, 17.820],
+  ["M9", 47.160, 21.820],
+  ["M9", 47.160, 25.820],
+  ["M9", 47.160, 29.820],
+  ["M9", 47.160, 33.820],
+  ["M9", 127.160, 17.820],
+  ["M9", 127.160, 21.820],
+  ["M9", 127.160, 25.820],
+  ["M9", 127.160, 29.820],
+  ["M9", 127.160, 33.820],
+  ["M9", 207.160, 17.820],
+  ["M9", 207.160, 21.820],
+  ["M9", 207.160, 25.820],
+  ["M9", 207.160, 29.820],
+  ["M9", 207.160, 33.820],
+  ["M9", 287.160, 17.820],
+  ["M9", 287.160, 21.820],
+  ["M9", 287.160, 25.820],
+  ["M9", 287.160, 29.820],
+  ["M9", 287.160, 33.820],
+  ["M9", 367.160, 17.820],
+  ["M9", 367.160, 21.820],
+  ["M9", 367.160, 25.820],
+  ["M9", 367.160, 29.820],
+  ["M9", 367.160, 33.820],
+  ["M9", 447.160, 17.820],
+  ["M9", 447.160, 21.820],
+  ["M9", 447.160, 25.820],
+  ["M9", 447.160, 29.820],
+  ["M9", 447.160, 33.820],
+  ["M9", 527.160, 17.820],
+  ["M9", 527.160, 21.820],
+  ["M9", 527.160, 25.820],
+  ["M9", 527.160, 29.820],
+  ["M9", 527.160, 33.820],
+  ["M9", 607.160, 17.820],
+  ["M9", 607.160, 21.820],
+  ["M9", 607.160, 25.820],
+  ["M9", 607.160, 29.820],
+  ["M9", 607.160, 33.820],
+  ["M9", 687.160, 17.820],
+  ["M9", 687.160, 21.820],
+  ["M9", 687.160, 25.820],
+  ["M9", 687.160, 29.820],
+  ["M9", 687.160, 33.820],
+  ["M9", 767.160, 17.820],
+  ["M9", 767.160, 21.820],
+  ["M9", 767.160, 25.820],
+  ["M9", 767.160, 29.820],
+  ["M9", 767.160, 33.820],
+  ["M9", 7.160, 57.820],
+  ["M9", 7.160, 61.820],
+  ["M9", 7.160, 65.820],
+  ["M9", 7.160, 69.820],
+  ["M9", 7.160, 73.820],
+  ["M9", 87.160, 57.820],
+  ["M9", 87.160, 61.820],
+  ["M9", 87.160, 65.820],
+  ["M9", 87.160, 69.820],
+  ["M9", 87.160, 73.820],
+  ["M9", 167.160, 57.820],
+  ["M9", 167.160, 61.820],
+  ["M9", 167.160, 65.820],
+  ["M9", 167.160, 69.820],
+  ["M9", 167.160, 73.820],
+  ["M9", 247.160, 57.820],
+  ["M9", 247.160, 61.820],
+  ["M9", 247.160, 65.820],
+  ["M9", 247.160, 69.820],
+  ["M9", 247.160, 73.820],
+  ["M9", 327.160, 57.820],
+  ["M9", 327.160, 61.820],
+  ["M9", 327.160, 65.820],
+  ["M9", 327.160, 69.820],
+  ["M9", 327.160, 73.820],
+  ["M9", 407.160, 57.820],
+  ["M9", 407.160, 61.820],
+  ["M9", 407.160, 65.820],
+  ["M9", 407.160, 69.820],
+  ["M9", 407.160, 73.820],
+  ["M9", 487.160, 57.820],
+  ["M9", 487.160, 61.820],
+  ["M9", 487.160, 65.820],
+  ["M9", 487.160, 69.820],
+  ["M9", 487.160, 73.820],
+  ["M9", 567.160, 57.820],
+  ["M9", 567.160, 61.820],
+  ["M9", 567.160, 65.820],
+  ["M9", 567.160, 69.820],
+  ["M9", 567.160, 73.820],
+  ["M9", 647.160, 57.820],
+  ["M9", 647.160, 61.820],
+  ["M9", 647.160, 65.820],
+  ["M9", 647.160, 69.820],
+  ["M9", 647.160, 73.820],
+  ["M9", 727.160, 57.820],
+  ["M9", 727.160, 61.820],
+  ["M9", 727.160, 65.820],
+  ["M9", 727.160, 69.820],
+  ["M9", 727.160, 73.820],
+  ["M9", 47.160, 97.820],
+  ["M9", 47.160, 101.820],
+  ["M9", 47.160, 105.820],
+  ["M9", 47.160, 109.820],
+  ["M9", 47.160, 113.820],
+  ["M9", 127.160, 97.820],
+  ["M9", 127.160, 101.820],
+  ["M9", 127.160, 105.820],
+  ["M9", 127.160, 109.820],
+  ["M9", 127.160, 113.820],
+  ["M9", 207.160, 97.820],
+  ["M9", 207.160, 101.820],
+  ["M9", 207.160, 105.820],
+  ["M9", 207.160, 109.820],
+  ["M9", 207.160, 113.820],
+  ["M9", 287.160, 97.820],
+  ["M9", 287.160, 101.820],
+  ["M9", 287.160, 105.820],
+  ["M9", 287.160, 109.820],
+  ["M9", 287.160, 113.820],
+  ["M9", 367.160, 97.820],
+  ["M9", 367.160, 101.820],
+  ["M9", 367.160, 105.820],
+  ["M9", 367.160, 109.820],
+  ["M9", 367.160, 113.820],
+  ["M9", 447.160, 97.820],
+  ["M9", 447.160, 101.820],
+  ["M9", 447.160, 105.820],
+  ["M9", 447.160, 109.820],
+  ["M9", 447.160, 113.820],
+  ["M9", 527.160, 97.820],
+  ["M9", 527.160, 101.820],
+  ["M9", 527.160, 105.820],
+  ["M9", 527.160, 109.820],
+  ["M9", 527.160, 113.820],
+  ["M9", 607.160, 97.820],
+  ["M9", 607.160, 101.820],
+  ["M9", 607.160, 105.820],
+  ["M9", 607.160, 109.820],
+  ["M9", 607.160, 113.820],
+  ["M9", 687.160, 97.820],
+  ["M9", 687.160, 101.820],
+  ["M9", 687.160, 105.820],
+  ["M9", 687.160, 109.820],
+  ["M9", 687.160, 113.820],
+  ["M9", 767.160, 97.820],
+  ["M9", 767.160, 101.820],
+  ["M9", 767.160, 105.820],
+  ["M9", 767.160, 109.820],
+  ["M9", 767.160, 113.820],
+  ["M9", 7.160, 137.820],
+  ["M9", 7.160, 141.820],
+  ["M9", 7.160, 145.820],
+  ["M9", 7.160, 149.820],
+  ["M9", 7.160, 153.820],
+  ["M9", 87.160, 137.820],
+  ["M9", 87.160, 141.820],
+  ["M9", 87.160, 145.820],
+  ["M9", 87.160, 149.820],
+  ["M9", 87.160, 153.820],
+  ["M9", 167.160, 137.820],
+  ["M9", 167.160, 141.820],
+  ["M9", 167.160, 145.820],
+  ["M9", 167.160, 149.820],
+  ["M9", 167.160, 153.820],
+  ["M9", 247.160, 137.820],
+  ["M9", 247.160, 141.820],
+  ["M9", 247.160, 145.820],
+  ["M9", 247.160, 149.820],
+  ["M9", 247.160, 153.820],
+  ["M9", 327.160, 137.820],
+  ["M9", 327.160, 141.820],
+  ["M9", 327.160, 145.820],
+  ["M9", 327.160, 149.820],
+  ["M9", 327.160, 153.820],
+  ["M9", 407.160, 137.820],
+  ["M9", 407.160, 141.820],
+  ["M9", 407.160, 145.820],
+  ["M9", 407.160, 149.820],
+  ["M9", 407.160, 153.820],
+  ["M9", 487.160, 137.820],
+  ["M9", 487.160, 141.820],
+  ["M9", 487.160, 145.820],
+  ["M9", 487.160, 149.820],
+  ["M9", 487.160, 153.820],
+  ["M9", 567.160, 137.820],
+  ["M9", 567.160, 141.820],
+  ["M9", 567.160, 145.820],
+  ["M9", 567.160, 149.820],
+  ["M9", 567.160, 153.820],
+  ["M9", 647.160, 137.820],
+  ["M9", 647.160, 141.820],
+  ["M9", 647.160, 145.820],
+  ["M9", 647.160, 149.820],
+  ["M9", 647.160, 153.820],
+  ["M9", 727.160, 137.820],
+  ["M9", 727.160, 141.820],
+  ["M9", 727.160, 145.820],
+  ["M9", 727.160, 149.820],
+  ["M9", 727.160, 153.820],
+  ["M9", 47.160, 177.820],
+  ["M9", 47.160, 181.820],
+  ["M9", 47.160, 185.820],
+  ["M9", 47.160, 189.820],
+  ["M9", 47.160, 193.820],
+  ["M9", 127.160, 177.820],
+  ["M9", 127.160, 181.820],
+  ["M9", 127.160, 185.820],
+  ["M9", 127.160, 189.820],
+  ["M9", 127.160, 193.820],
+  ["M9", 207.160, 177.820],
+  ["M9", 207.160, 181.820],
+  ["M9", 207.160, 185.820],
+  ["M9", 207.160, 189.820],
+  ["M9", 207.160, 193.820],
+  ["M9", 287.160, 177.820],
+  ["M9", 287.160, 181.820],
+  ["M9", 287.160, 185.820],
+  ["M9", 287.160, 189.820],
+  ["M9", 287.160, 193.820],
+  ["M9", 367.160, 177.820],
+  ["M9", 367.160, 181.820],
+  ["M9", 367.160, 185.820],
+  ["M9", 367.160, 189.820],
+  ["M9", 367.160, 193.820],
+  ["M9", 447.160, 177.820],
+  ["M9", 447.160, 181.820],
+  ["M9", 447.160, 185.820],
+  ["M9", 447.160, 189.820],
+  ["M9", 447.160, 193.820],
+  ["M9", 527.160, 177.820],
+  ["M9", 527.160, 181.820],
+  ["M9", 527.160, 185.820],
+  ["M9", 527.160, 189.820],
+  ["M9", 527.160, 193.820],
+  ["M9", 607.160, 177.820],
+  ["M9", 607.160, 181.820],
+  ["M9", 607.160, 185.820],
+  ["M9", 607.160, 189.820],
+  ["M9", 607.160, 193.820],
+  ["M9", 687.160, 177.820],
+  ["M9", 687.160, 181.820],
+  ["M9", 687.160, 185.820],
+  ["M9", 687.160, 189.820],
+  ["M9", 687.160, 193.820],
+  ["M9", 767.160, 177.820],
+  ["M9", 767.160, 181.820],
+  ["M9", 767.160, 185.820],
+  ["M9", 767.160, 189.820],
+  ["M9", 767.160, 193.820],
+  ["M9", 7.160, 217.820],
+  ["M9", 7.160, 221.820],
+  ["M9", 7.160, 225.820],
+  ["M9", 7.160, 229.820],
+  ["M9", 7.160, 233.820],
+  ["M9", 87.160, 217.820],
+  ["M9", 87.160, 221.820],
+  ["M9", 87.160, 225.820],
+  ["M9", 87.160, 229.820],
+  ["M9", 87.160, 233.820],
+  ["M9", 167.160, 217.820],
+  ["M9", 167.160, 221.820],
+  ["M9", 167.160, 225.820],
+  ["M9", 167.160, 229.820],
+  ["M9", 167.160, 233.820],
+  ["M9", 247.160, 217.820],
+  ["M9", 247.160, 221.820],
+  ["M9", 247.160, 225.820],
+  ["M9", 247.160, 229.820],
+  ["M9", 247.160, 233.820],
+  ["M9", 327.160, 217.820],
+  ["M9", 327.160, 221.820],
+  ["M9", 327.160, 225.820],
+  ["M9", 327.160, 229.820],
+  ["M9", 327.160, 233.820],
+  ["M9", 407.160, 217.820],
+  ["M9", 407.160, 221.820],
+  ["M9", 407.160, 225.820],
+  ["M9", 407.160, 229.820],
+  ["M9", 407.160, 233.820],
+  ["M9", 487.160, 217.820],
+  ["M9", 487.160, 221.820],
+  ["M9", 487.160, 225.820],
+  ["M9", 487.160, 229.820],
+  ["M9", 487.160, 233.820],
+  ["M9", 567.160, 217.820],
+  ["M9", 567.160, 221.820],
+  ["M9", 567.160, 225.820],
+  ["M9", 567.160, 229.820],
+  ["M9", 567.160, 233.820],
+  ["M9", 647.160, 217.820],
+  ["M9", 647.160, 221.820],
+  ["M9", 647.160, 225.820],
+  ["M9", 647.160, 229.820],
+  ["M9", 647.160, 233.820],
+  ["M9", 727.160, 217.820],
+  ["M9", 727.160, 221.820],
+  ["M9", 727.160, 225.820],
+  ["M9", 727.160, 229.820],
+  ["M9", 727.160, 233.820],
+]
+# END BUMPS

@@ -229,6 +229,100 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAVES OF THE TREE BUILDER
+# In this long, low core the tree builder left leaves of up to 20 registers
+# spread over 100 um, some with their buffer 130 um away (ring_clk: a BUFx12
+# at x = 662 um for four ring node flops at 530 um; 145 ps of clock slew at
+# placement). Each leaf's registers are cut, west to east, into groups no
+# wider than cts(leaf_span) um; the leaf's buffer moves to the first group
+# and a copy of it, fed from the same net, drives each further group.
+proc split_leaves {span} {
+  set block [ord::get_db_block]
+  set added 0
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match INV* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        lappend dummies $inst
+      } elseif {![[$inst getMaster] isBlock]
+                && ([[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK")} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+      } else {
+        set sinks {}
+        break
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set groups {}
+    set group {}
+    foreach sink [lsort -real -index 0 $sinks] {
+      if {[llength $group] > 0 && [lindex $sink 0] - [lindex $group 0 0] > $span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    set in_net [[$driver findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+      set cx 0.0
+      set cy 0.0
+      foreach sink $group {
+        set cx [expr {$cx + [lindex $sink 0] / [llength $group]}]
+        set cy [expr {$cy + [lindex $sink 1] / [llength $group]}]
+      }
+      if {$index == 0} {
+        # the tree builder's dummy loads go with the leaf's own buffer
+        foreach inst [concat [list $driver] $dummies] {
+          $inst setLocation [ord::microns_to_dbu [snap $cx $::site_width]] [ord::microns_to_dbu [snap $cy $::row_height]]
+        }
+      } else {
+        set out [add_buffer "[$driver getName]_split$index" [[$driver getMaster] getName] $cx $cy $in_net]
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $out
+        }
+        incr added
+      }
+      incr index
+    }
+    if {$index > 1} {
+      incr split
+    }
+  }
+  puts "leaves split: $split, buffers added: $added"
+  detailed_placement
+}
+split_leaves $cts(leaf_span)
+
+# Each slice's ring_clk pin gets a buffer beside it, since the tree reached
+# them over long wires (135 ps of slew at placement).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $floorplan(block_master)} {
+    continue
+  }
+  set pin [$inst findITerm $cts(ring_clock)]
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found px py
+  $pin disconnect
+  $pin connect [add_buffer clkring_[$inst getName] $cts(trunk_buffer) [expr {[um $px] - $cts(trunk_offset)}] [um $py] $net]
+}
+estimate_parasitics -placement
+
 # The trunk is left as built: repair put repeaters on one half only.
 foreach net $trunk_nets {
   $net setDoNotTouch 1

@@ -49,6 +49,10 @@ set power(top_layer)    M9
 # pair stands on the slice's core centre line, where the sign-off takes each
 # supply pin's current. On slice 0 (line at x = 103.452 um) the power stage
 # put VSS at 102.908 to 103.452 um and VDD at 103.644 to 104.188 um.
+# Bump array for the supply (um): VDD and VSS alternate on a square array,
+# each bump a pad of power(bump_pad) um over one M9 strap.
+set power(bump_pitch)   40.0
+set power(bump_pad)     16.0
 set power(slice_strap_offset) 1.348
 
 # SCAN
@@ -87,6 +91,8 @@ set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(cluster_size)     20
 set cts(cluster_diameter) 40
+# Widest group of registers (um, east to west) that one leaf buffer drives.
+set cts(leaf_span)        30.0
 # Margins are in the library's unit, ps.
 set cts(hold_margin)      10
 set cts(clock_slew_target) 50
