@@ -15,9 +15,9 @@ proc report_round {label} {
 # Slew (with a margin in per cent), setup and hold (margins in ps).
 proc eco_repair {slew_margin setup_margin hold_margin} {
   repair_design -slew_margin $slew_margin
-  # A level may name further repair_timing options for setup (eco(setup_options)).
-  set options [expr {[info exists ::eco(setup_options)] ? $::eco(setup_options) : {}}]
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin {*}$options
+  # Removing a buffer stopped the incremental global router with GRT-0703 (no
+  # segment reaches a pin) at the first setup move, at both levels.
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
 }
 

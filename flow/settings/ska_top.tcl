@@ -108,9 +108,6 @@ set eco(hold_margin)  10
 # Slew is repaired with a margin, since the flow's repair at the slow corner
 # left nets over the limit at the fast one (0.335 ns against 0.32).
 set eco(slew_margin)  10
-# Removing a buffer in the ECO stopped the incremental global router with
-# GRT-0703 (no segment reaches a pin) at the first setup move.
-set eco(setup_options) {-skip_buffer_removal}
 
 # THRESHOLD VOLTAGE
 set vt(max_share)      0.27
