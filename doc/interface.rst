@@ -39,7 +39,8 @@ Top level ports
 ---------------
 
 All wide groups are on the north edge, in the order of the table (west to
-east). Ring ports are on the west and east edges. Every core_clk input and
+east), except that scan_in heads the edge at its west end, nearest slice 0,
+whose chains it feeds. Ring ports are on the west and east edges. Every core_clk input and
 output of the top is registered at the pin.
 
 .. list-table:: ska_top ports

@@ -24,12 +24,15 @@ set macros(min_channel)  15
 # PINS
 # Port groups in the order of the interface table, west to east. The clock
 # stands at the centre, above the spare banks, which the other ports keep
-# clear of.
+# clear of. scan_in feeds slice 0's chains directly, so it heads the west
+# end; at the east end its paths took 471 ps of wire at the clock stage
+# (setup -125 ps in the functional mode).
 set pins(north) {
+  scan_in
   req_valid req_ready req_data rsp_valid rsp_data core_clk core_rst_n
   dram_cmd_valid dram_cmd_write dram_cmd_addr dram_cmd_tag dram_cmd_data
   dram_cmd_credit dram_fill_valid dram_fill_tag dram_fill_data
-  scan_en scan_in scan_out
+  scan_en scan_out
 }
 set pins(north_anchor) core_clk
 set pins(north_gap)    60
