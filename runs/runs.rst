@@ -275,6 +275,26 @@ before the tree is from the placer's routability estimate.
      - 0 (sign-off deck, 416 windows)
      - 30,891
      - 3,977
+   * - top-clock-trial
+     - top
+     - clock stage on top-pass1's placement
+     - +5.7
+     - 0.00
+     - +7.9 ps
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - top-clock-trial2
+     - top
+     - global route from top-pass1's pins
+     - -318.2
+     - -2.57
+     - +8.1 ps
+     - 0 (after extra iterations)
+     - not run
+     - not recorded
+     - not recorded
 
 Records, in this folder:
 
@@ -295,3 +315,4 @@ Records, in this folder:
 - Top: flat timing's worst paths into the slices
 - Slice: rebuild after the first RTL change since the freeze
 - Top: first ECO round on the routed database
+- Top: clock trunk with repeaters and a tap per slice region (trial)

@@ -54,3 +54,27 @@ Changes
    * - clock stage: setup, hold
      - -81.0 ps (TNS -5.38 ns), +8.3 ps
      - +5.7 ps (TNS 0), +7.9 ps
+
+Global route (``top-clock-trial2``)
+-----------------------------------
+
+With the new grid, scan order and tie cells, the same pass's pins went
+through placement, the clock stage and global route. At the clock stage
+the slice pins came at 275 to 284 ps and the top's registers at 510 to
+583 ps, with setup -121.1 ps: eight paths from scan_in to slice 0's scan
+inputs, which the flow times at 1 GHz. The ports stood at the east end of
+the north edge, 714 um from slice 0's pins, so they now head its west end.
+
+.. code-block:: text
+
+   RSZ setup repair at global route
+   Iter | ... |    WNS   |   StTNS  |   EnTNS   | Viol | Worst
+      0*| ... | -301.211 |  -5103.8 |  -57180.3 |  764 | u_slice3/req_line[4]
+   final| ... | -202.158 |  -2001.2 |   -2106.0 |   27 | u_slice0/scan_in[6]
+   worst slack max -318.21, min 8.05, tns max -2573.48 (after hold repair)
+   overflow 0 after extra iterations (9.55% usage)
+
+The request lines to slice 3 were repaired, and what remained was the scan
+inputs' paths. The trial stopped at global route. Not run: detailed route
+and the sign-off of this database, so the grid's IR drop and the routed
+clock figures are still to be seen on the next full build.
