@@ -295,6 +295,26 @@ before the tree is from the placer's routability estimate.
      - not run
      - not recorded
      - not recorded
+   * - slice-replace
+     - slice
+     - GDS and views, placed again
+     - -28.3
+     - -1.66
+     - +9.0 ps
+     - 0
+     - 0 (router)
+     - 35,143
+     - 5,011
+   * - slice-replace-signoff
+     - slice
+     - full sign-off run on slice-replace
+     - -28.3
+     - -1.65
+     - +9.0 ps
+     - 0
+     - 0 (sign-off deck)
+     - 35,143
+     - 5,011
 
 Records, in this folder:
 
@@ -316,3 +336,4 @@ Records, in this folder:
 - Slice: rebuild after the first RTL change since the freeze
 - Top: first ECO round on the routed database
 - Top: clock trunk with repeaters and a tap per slice region (trial)
+- Slice: placed again with renamed tie cells and smaller clock leaves

@@ -45,3 +45,36 @@ routed took 126 minutes, the second ECO attempt to the views 80.
 Detailed route and the ECO's route both ended with 0 violations. The setup
 miss is still the write history to cycle 7 forward select path, which the
 ECO round shortens by 12 ps and no more.
+
+Sign-off
+--------
+
+Run ``slice-replace-signoff`` (``signoff run signoff/ska_slice.toml -j 6
+--record``, 45 minutes; excerpt ``runs/excerpts/slice_signoff_replace.txt``)
+wrote the slice's first row set in ``runs/signoff.csv``. 25 checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice-rebuild-signoff
+     - slice-replace-signoff
+   * - parasitics, power, ir
+     - 18 nets without parasitics; power and ir did not run
+     - pass; 43.0 mW; 0.42% (VDD), 0.37% (VSS)
+   * - clock slew at TT (limit 60 ps)
+     - 63.7 ps, 4 pins over
+     - 47.4 ps
+   * - setup at SS
+     - -31.6 ps, 226 endpoints, TNS -1.33 ns
+     - -28.3 ps, 247 endpoints, TNS -1.65 ns
+   * - hold
+     - +7.9 ps
+     - +9.0 ps
+   * - mutants, all and control
+     - 86.7% and 70.0%
+     - 86.7% and 70.0%
+
+The verdict read FAIL only for the pending row of the clock slew, which
+nothing failed under any more; the row is gone. Setup stays open on the
+pending list.

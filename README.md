@@ -34,29 +34,30 @@ after eight cycles of reset) and its reason.
 
 Figures come from the RTL of commit `e1a90fc`, with its one change since
 the freeze from runs `slice-rebuild` and `top-eco-signoff` on, and from the
-runs named; the run records are in `runs/` under the titles given.
+runs named. The slice that the next top build holds is that of run
+`slice-replace`; the run records are in `runs/` under the titles given.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | bench `workload` |
 | key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | bench `latency`, `spare` |
 | slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
-| slice setup and hold slack, routed, sign-off extraction | at least 0 | rebuilt slice: setup -31.6 ps at SS (226 endpoints), hold +7.9 ps; the slice the top holds: setup -17.3 ps (96 endpoints), hold +8.9 ps, after one ECO round | `slice-rebuild-signoff`; `slice-eco-signoff` |
+| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup -28.3 ps at SS (247 endpoints, TNS -1.65 ns), hold +9.0 ps; the slice that `top-eco` holds: setup -17.3 ps, hold +8.9 ps | `slice-replace-signoff`; `slice-eco-signoff` |
 | top setup slack at placement (slices by their placed views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
 | top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | after one ECO round: setup -130.4 ps at SS (210 endpoints), hold -27.0 ps at FF (43 endpoints); before it -129.5 ps and -40.3 ps | `top-eco-signoff`; `top-signoff-first` |
-| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,768 synthesised, 35,298 routed (rebuilt slice) | `slice-rebuild` |
+| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,763 synthesised, 35,143 routed | `slice-replace-signoff`, `slice-replace` |
 | top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,675 synthesised, 30,891 routed | `top-eco` |
 | cells, both levels (plan about 111,000) | | 172,683: 4 x 35,448 in the slices the top holds and 30,891 in the top | `slice-eco-signoff`, `top-eco` |
-| SLVT share per level | at most 28% | slice 27.0% (both builds), top 22.0% | `slice-rebuild`, `top-eco` (`make check-flat-timing`) |
+| SLVT share per level | at most 28% | slice 27.0%, top 22.0% | `slice-replace` (flow's Vt stage), `top-eco` (`make check-flat-timing`) |
 | core_clk skew across both levels | 100 ps | 191.1 ps at SS, 174.1 ps at FF | `top-eco` (`make check-flat-timing`) |
 | core_clk insertion delay | 595 ps | 662.3 ps at SS, flat | `top-eco` (`make check-flat-timing`) |
-| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.43% (`slice-eco-signoff`; not run on the rebuilt slice), top 4.78% (VDD) and 4.96% (VSS) | `top-eco-signoff` |
-| slice power on the workload, SS | | 42.8 mW, 29.1 mW of it in the SRAM macros | `slice-margin10` |
+| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.37% (VSS) (`slice-replace-signoff`), top 4.78% (VDD) and 4.96% (VSS) (`top-eco-signoff`) | |
+| slice power on the workload | | 43.0 mW at TT | `slice-replace-signoff` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
 | flat timing, four contexts | no negative slack | setup -204.9 ps (func, SS, into slice 3), hold -19.4 ps (func, FF) and -18.8 ps (shift, FF) | `top-eco` (`make check-flat-timing`) |
-| mutants caught, all modules and control | 85% and 70% | slice 86.7% and 70.0% (`slice-margin10`, again in run mut_slice); top 93.3% and 75.0% (run mut_top), both with the bench's power-on fix | `signoff run --only mutants` |
+| mutants caught, all modules and control | 85% and 70% | slice 86.7% and 70.0% (`slice-replace-signoff`); top 93.3% and 75.0% (run mut_top), both with the bench's power-on fix | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
-| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-rebuild-signoff`, `top-eco-signoff` |
+| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-replace-signoff`, `top-eco-signoff` |
 
 ## Requirements
 
@@ -115,21 +116,17 @@ stage when the content of its inputs changes.
 
 Every miss is on `signoff/pending` with its figure and run.
 
-Slice, rebuilt from the changed RTL (`slice-rebuild`, sign-off run
-`slice-rebuild-signoff`: SIGNOFF FAIL, 19 checks pass; rtl, slew at FF,
-gatesim, equiv, lvs, drc and mutants pass):
+Slice (`slice-replace`, placed again with renamed tie cells and clock
+leaves of at most 16 sinks within 30 um; sign-off run
+`slice-replace-signoff`, 45 minutes on 6 jobs, recorded in
+`runs/signoff.csv`): 25 checks pass, parasitics, power, ir and the TT clock
+slew among them.
 
-- Setup misses by 31.6 ps at SS (226 endpoints, TNS -1.33 ns), write history
-  to the cycle 7 forward select; the earlier slice missed by 17.3 ps. The new
-  netlist placed worse and took 729 hold buffers at global route, against
-  280.
-- The constant outputs' tie cells were named with brackets, which the
-  parasitics reader did not match: parasitics failed on 18 nets and power
-  and ir did not run. The flow names them without brackets since; the slice
-  must be placed again to carry it.
-- 4 register clock pins have 63.7 ps of clock slew at TT (limit 60).
-- record: `runs/signoff.csv` has no row yet; it is written by a run with
-  `--record` once the figures settle.
+- Setup misses by 28.3 ps at SS (247 endpoints, TNS -1.65 ns), the IFT's
+  local tag to the cycle 7 data code. The ECO round takes the routed slice
+  from -40.2 ps to -28.3 ps and no further.
+- The run read FAIL for a pending row of the clock slew that nothing failed
+  under any more (47.4 ps against 60); the row is removed.
 
 Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
 `top-eco-signoff`, 92 min on 8 jobs: SIGNOFF FAIL, 21 checks pass):
@@ -142,6 +139,13 @@ Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
 - Clocks: port skew 71.4 ps (limit 50); 276 ps of clock slew on ring_clk
   register pins at TT (limit 60), where one leaf drives the ring node's
   outputs from 130 um away.
+- The top's clock tree has been rebuilt in the flow (record "Top: clock
+  trunk with repeaters and a tap per slice region (trial)"): on the earlier
+  placement the slices' clock pins came within 275 to 284 ps, the top's
+  registers within 526 to 577 ps, clock slew at most 38 ps at SS, and setup
+  +5.7 ps at the clock stage. Judged at global route only (run
+  `top-clock-trial2`, where the request lines to slice 3 were repaired);
+  routed and signed-off figures wait for the next top build.
 - equiv and rtl: the slices' scan inputs, which the stitching rewired; the
   flow now stitches the top's segment after the last slice. lvs: four
   shorts of the earlier slice's shared tie net. Both take effect when the
@@ -149,9 +153,10 @@ Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
 - IR drop 4.78% and 4.96% (limit 2.0%): the check draws each slice's power
   at the middle of each of its M6 supply pins, and half of the drop is the
   last few um of M6 from the nearest M7 strap; the top's own cells see at
-  most 0.96%. The grid is not yet fed at stated bump locations
-  (`power.sources`); denser M7 straps over the slices and M8/M9 at half
-  the pitch are the next step.
+  most 0.96%. The flow now puts M7 over the slices at 5.4 um with a pair of
+  straps on each slice's centre line and M8/M9 at a 20 um pitch, and the
+  sign-off feeds the grid at bumps on a 40 um array (`power.sources`,
+  written by `make bumps`). None of this has been through the sign-off yet.
 - levels: the slice the top holds was judged before the RTL change.
 - Flat timing (`make check-flat-timing`, routed netlists and sign-off's
   parasitics of both levels, all four slice contexts, both modes, SS and
@@ -175,6 +180,5 @@ Plan and flow:
 - Detailed routing of the slice took 51 minutes on 8 threads (13,438
   violations after the first pass), twice the previous run, after hold repair
   with 10 ps of margin added 4,181 buffers at the clock stage.
-- CI took 40 minutes against its 20-minute aim, mostly in building the bench
-  twice, coverage and drawing mutants at both levels; the two levels' checks
-  now run side by side, and the effect is not yet measured.
+- CI runs the two levels' function checks and the flow's checks side by
+  side; the last CI run took 19 minutes (1124 s).
