@@ -78,3 +78,13 @@ The request lines to slice 3 were repaired, and what remained was the scan
 inputs' paths. The trial stopped at global route. Not run: detailed route
 and the sign-off of this database, so the grid's IR drop and the routed
 clock figures are still to be seen on the next full build.
+
+In the full build
+-----------------
+
+Run ``top-rebuild`` (``make top-gds`` on the views of run ``slice-replace``,
+with the flow of this record and scan_in at the west end) gave, at its clock
+stage: slice clock pins 275 to 283 ps, the top's registers 514 to 569 ps
+(median 539 ps), setup +2.3 ps, hold +8.5 ps, TNS 0. The run was still in
+global route when this record was written; its routed and signed-off
+figures are not here.

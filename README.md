@@ -145,7 +145,10 @@ Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
   registers within 526 to 577 ps, clock slew at most 38 ps at SS, and setup
   +5.7 ps at the clock stage. Judged at global route only (run
   `top-clock-trial2`, where the request lines to slice 3 were repaired);
-  routed and signed-off figures wait for the next top build.
+  routed and signed-off figures wait for the next top build. Run
+  `top-rebuild` (on the slice of `slice-replace`) reached its clock stage
+  with setup +2.3 ps, hold +8.5 ps and the top's registers within 514 to
+  569 ps; it had not finished routing when these figures were written.
 - equiv and rtl: the slices' scan inputs, which the stitching rewired; the
   flow now stitches the top's segment after the last slice. lvs: four
   shorts of the earlier slice's shared tie net. Both take effect when the
