@@ -1466,6 +1466,40 @@ module ska_tb;
       if (u_dram.log_q.size() != 7)
         fail($sformatf("%0d commands for seven misses with clean victims", u_dram.log_q.size()));
     end
+    start_case("R3d", "a miss waiting on a set with every way reserved reads the set once while no entry completes, in every slice");
+    // The last of four held misses writes the tag word with one flipped bit,
+    // so every op that reads the set after it counts once in TAG_CORR.
+    for (int s = 0; s < 4; s++) begin
+      frame_t m [4];
+      frame_t waiter;
+      set = 8'hE8 + 8'(s);
+      for (int w = 0; w < 4; w++) begin
+        f = new_frame(2'(s), set, 1);
+        sop(OP_FETCH, deny_key(f), f);
+      end
+      for (int k = 0; k < 4; k++) begin
+        m[k] = new_frame(2'(s), set, 1);
+        u_dram.held_lines[line_of(m[k])] = 1;
+      end
+      for (int k = 0; k < 3; k++)
+        void'(send(OP_FETCH, deny_key(m[k]), m[k]));
+      tick(60);
+      arm_injection(s, 0, 1'b0, 32 + 6);
+      void'(send(OP_FETCH, deny_key(m[3]), m[3]));
+      tick(60);
+      expect_disarmed(s, 0, 1'b0);
+      clear_counters(s);
+      waiter = new_frame(2'(s), set, 1);
+      id0 = send(OP_FETCH, deny_key(waiter), waiter);
+      tick(300);
+      expect_reg(s + 1, 8'h00, 8'h01, 8'hFF, "TAG_CORR while a miss waits and nothing completes");
+      if (answered_at.exists(id0))
+        fail("a miss to a set with every way reserved was answered before any fill");
+      for (int k = 0; k < 4; k++)
+        u_dram.held_lines.delete(line_of(m[k]));
+      drain();
+      clear_counters(s);
+    end
     shadow.lose_track();
     core_reset();
     wait_ready();
@@ -1627,6 +1661,80 @@ module ska_tb;
       drain();
       tick(50);
       expect_reg(s + 1, 8'h08, 8'h00, 8'hFF, "IFT_USED after every entry was freed");
+    end
+
+    start_case("R7f", "requests parked behind four held write-backs, then a miss to the set of a refilled line, in every slice");
+    // The write-backs take the top four entries. Each parked request misses
+    // once its write-back is sent and refills its line in a reserved way, which
+    // a later miss to the same set must leave alone while the fill is held.
+    core_reset();
+    wait_ready();
+    for (int s = 0; s < 4; s++) begin
+      bit [7:0] sets [4];
+      frame_t victims [4];
+      frame_t x;
+      bit [7:0] credits;
+      int stores [$];
+      int spent [$];
+      int here [$];
+      stores.delete();
+      for (int k = 0; k < 4; k++) begin
+        sets[k] = 8'hA8 + 8'(4 * s + k);
+        for (int w = 0; w < 4; w++) begin
+          f = new_frame(2'(s), sets[k], 3);
+          stores.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, f));
+        end
+      end
+      drain();
+      shadow_replay(stores);
+      u_dram.withhold = 1;
+      tick(30);
+      reg_read(0, 8'h0B, credits);
+      spent.delete();
+      for (int k = 0; k < int'(credits); k++) begin
+        f = new_frame(2'(s + 1 + k % 3), 8'hC0 + 8'(k), 1);
+        spent.push_back(send(OP_FETCH, deny_key(f), f));
+      end
+      drain();
+      shadow_replay(spent);
+      expect_reg(0, 8'h0B, 8'h00, 8'hFF, "DRAM_CREDITS before the misses");
+
+      // misses with dirty victims, then a store to each victim
+      u_dram.log_q.delete();
+      here.delete();
+      for (int k = 0; k < 4; k++) begin
+        int w;
+        w = shadow.victim(2'(s), sets[k]);
+        victims[k] = frame_in(shadow.way_line(2'(s), sets[k], w), 3);
+        f = new_frame(2'(s), sets[k], 1);
+        void'(shadow.install(line_of(f), model));
+        here.push_back(send(OP_FETCH, deny_key(f), f));
+      end
+      tick(40);
+      for (int k = 0; k < 4; k++)
+        here.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, victims[k]));
+      u_dram.held_lines[line_of(victims[3])] = 1;
+      tick(60);
+      expect_reg(s + 1, 8'h08, 8'd8, 8'hFF, "IFT_USED with four misses and four write-backs held");
+
+      // the write-backs go out; the last victim's refill stays held
+      u_dram.withhold = 0;
+      tick(300);
+      x = new_frame(2'(s), sets[3], 3);
+      here.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, x));
+      tick(200);
+      u_dram.held_lines.delete(line_of(victims[3]));
+      drain();
+      tick(20);
+      expect_reg(s + 1, 8'h08, 8'h00, 8'hFF, "IFT_USED after the held write-backs");
+      for (int k = 0; k < 4; k++)
+        if (u_dram.count(1, line_of(victims[k])) != 1 || u_dram.count(0, line_of(victims[k])) != 1)
+          fail($sformatf("bench: victim %0d had %0d write-backs and %0d fills, expected one of each", k,
+                         u_dram.count(1, line_of(victims[k])), u_dram.count(0, line_of(victims[k]))));
+      foreach (here[i])
+        void'(send(OP_FETCH, access_key(sent[here[i]].f), sent[here[i]].f));
+      drain();
+      shadow.lose_track();
     end
     print_latency_figure();
   endtask
@@ -2264,6 +2372,49 @@ module ska_tb;
       for (int i = 0; i < 128; i += 9)
         sop(OP_FETCH, access_key(bad[i]), bad[i]);
     end
+
+    start_case("E11", "an uncorrectable hit in way 0 or 1 beside a partner way of the other dirtiness, in every slice");
+    // A clean line beside a dirty way two up is dropped, and a dirty line
+    // beside a clean one is marked bad.
+    for (int s = 0; s < 4; s++) begin
+      int hit_way;
+      set = 8'h60 + 8'(s);
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = new_frame(2'(s), set, 1);
+        sop(OP_FETCH, deny_key(lines[w]), lines[w]);
+      end
+      while (shadow.victim(2'(s), set) >= 2) begin
+        f = new_frame(2'(s), set, 1);
+        sop(OP_FETCH, deny_key(f), f);
+      end
+      hit_way = shadow.victim(2'(s), set);
+      z = frame_in(shadow.way_line(2'(s), set, hit_way + 2));
+      sop(OP_SETKEY, ~model.key_now(z), z);
+      y = new_frame(2'(s), set, 1);
+      arm_injection(s, hit_way + 1, 1'b1, 7 * y[3:0] + 1, 7 * y[3:0] + 5);
+      serial(OP_FETCH, deny_key(y), y, 0, 1'b1, p);
+      expect_disarmed(s, hit_way + 1, 1'b1);
+      sop(OP_FETCH, deny_key(y), y);
+      expect_hit(OP_FETCH, access_key(z), z);
+
+      set = 8'h64 + 8'(s);
+      for (int w = 0; w < 4; w++) begin
+        lines[w] = new_frame(2'(s), set, 1);
+        sop(OP_FETCH, deny_key(lines[w]), lines[w]);
+      end
+      z = frame_in(line_of(lines[s % 2]), 3);
+      sop(OP_STORE, {4'd0, 3'(rng.next())}, z);
+      f = frame_in(line_of(z));
+      if (f == z)
+        f = z ^ 32'h1;
+      arm_injection(s, s % 2 + 1, 1'b1, 7 * f[3:0] + 2, 7 * ((f[3:0] + 1) % 16) + 6);
+      sop(OP_SETKEY, ~model.key_now(f), f);
+      expect_disarmed(s, s % 2 + 1, 1'b1);
+      serial(OP_FETCH, access_key(z), z, 0, 1'b1, p);
+      model.lose_line(line_of(z));
+      w = new_frame(2'(s), set);
+      sop(OP_FETCH, access_key(w), w);
+    end
     print_latency_figure();
   endtask
 
@@ -2499,10 +2650,31 @@ module ska_tb;
       sop(OP_FETCH, deny_key(f), f);
       lines.push_back(line_of(f));
     end
-    expect_write(0, 8'h08, 8'hD0, 8'h50, 8'h7F);
-    copy_running = 1;
-    poll_reg(0, 8'h0A, 8'h90, 8'hFF, 20000, "SPARE1 after the copy");
-    copy_running = 0;
+    // A copy of the tag macro reads data way 3 alongside, but owns no data
+    // word, so a bit flipped there is no count of its own.
+    begin
+      frame_t g;
+      bit [7:0] cold;
+      cold = 8'h3B;
+      while (shadow.valid_count(2'd1, cold) != 0)
+        cold++;
+      for (int w = 0; w < 4; w++) begin
+        g = new_frame(2'd1, cold, 1);
+        if (w == 3)
+          arm_injection(1, 4, 1'b0, 7 * g[3:0] + 3);
+        sop(OP_FETCH, deny_key(g), g);
+      end
+      expect_disarmed(1, 4, 1'b0);
+      clear_counters(1);
+      expect_write(0, 8'h08, 8'hD0, 8'h50, 8'h7F);
+      copy_running = 1;
+      poll_reg(0, 8'h0A, 8'h90, 8'hFF, 20000, "SPARE1 after the copy");
+      copy_running = 0;
+      expect_counters(1, 0, 0, 0, 0);
+      sop(OP_SETKEY, ~model.key_now(g), g);
+      expect_counters(1, 0, 0, 1, 0);
+      clear_counters(1);
+    end
     expect_reg(2, 8'h07, 8'h03, 8'h07, "slice 1 STATUS with its tag macro in the spare");
     for (int i = 0; i < 24; i++) begin
       f = frame_in(lines[lines.size() - 1 - i]);
@@ -2728,6 +2900,26 @@ module ska_tb;
       sop(OP_FETCH, access_key(kept[w]), kept[w]);
     for (int w = 0; w < 4; w++)
       expect_hit(OP_FETCH, access_key(kept[w]), frame_in(line_of(kept[w])));
+
+    start_case("R6f", "a ring write to a slice sent during a core reset is performed with its data after the reset");
+    for (int s = 0; s < 4; s++) begin
+      bit [7:0] data;
+      data = 8'h5A ^ 8'(17 * s);
+      live++;
+      fork
+        begin
+          tick(20);
+          expect_write(s + 1, 8'h05, data, data);
+          live--;
+        end
+      join_none
+      core_reset(200);
+      while (live > 0)
+        @(posedge core_clk);
+      expect_reg(s + 1, 8'h05, data, 8'hFF, "INJ_BIT0 written during the core reset");
+      reg_set(s + 1, 8'h05, 8'h00);
+      wait_ready();
+    end
     print_latency_figure();
   endtask
 
