@@ -39,6 +39,7 @@ module ska_dram_model (
   int        write_max       = 12;
   bit        hold_all        = 0;
   bit        withhold        = 0;
+  int        let_through     = 0;   // credits still returned while withheld
   bit        check_data      = 1;
   int        settle_cycles   = 6;   // reset reaches the port registers through the synchroniser
   bit        held_lines [line_t];
@@ -211,13 +212,15 @@ module ska_dram_model (
       if (since_reset > credit_delay && initial_left > 0) begin
         pulse = 1;
         initial_left--;
-      end else if (!withhold) begin
+      end else if (!withhold || let_through > 0) begin
         for (int i = 0; i < credit_due.size(); i++)
           if (credit_due[i] <= cycle) begin
             pulse = 1;
             credit_due.delete(i);
             break;
           end
+        if (pulse && withhold)
+          let_through--;
       end
       if (pulse)
         given++;

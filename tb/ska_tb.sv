@@ -1736,6 +1736,83 @@ module ska_tb;
       drain();
       shadow.lose_track();
     end
+
+    start_case("R7g", "a request parked behind a write-back that takes entry 11 while the top four entries are in use, in every slice");
+    // With credits withheld, four dirty victims hold entries 15 to 12. One
+    // credit sends the oldest write-back, whose parked store then misses and
+    // evicts another dirty line into entry 11.
+    core_reset();
+    wait_ready();
+    for (int s = 0; s < 4; s++) begin
+      bit [7:0] sets [4];
+      frame_t first;
+      frame_t second;
+      bit [7:0] credits;
+      int stores [$];
+      int spent [$];
+      int here [$];
+      int w;
+      stores.delete();
+      for (int k = 0; k < 4; k++) begin
+        sets[k] = 8'h48 + 8'(4 * s + k);
+        for (int n = 0; n < 4; n++) begin
+          f = new_frame(2'(s), sets[k], 3);
+          stores.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, f));
+        end
+      end
+      drain();
+      shadow_replay(stores);
+      u_dram.withhold = 1;
+      tick(30);
+      reg_read(0, 8'h0B, credits);
+      spent.delete();
+      for (int k = 0; k < int'(credits); k++) begin
+        f = new_frame(2'(s + 1 + k % 3), 8'hC0 + 8'(k), 1);
+        spent.push_back(send(OP_FETCH, deny_key(f), f));
+      end
+      drain();
+      shadow_replay(spent);
+      expect_reg(0, 8'h0B, 8'h00, 8'hFF, "DRAM_CREDITS before the misses");
+
+      u_dram.log_q.delete();
+      here.delete();
+      for (int k = 0; k < 4; k++) begin
+        w = shadow.victim(2'(s), sets[k]);
+        if (k == 0)
+          first = frame_in(shadow.way_line(2'(s), sets[k], w), 3);
+        f = new_frame(2'(s), sets[k], 1);
+        void'(shadow.install(line_of(f), model));
+        here.push_back(send(OP_FETCH, deny_key(f), f));
+      end
+      tick(40);
+      here.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, first));
+
+      // the parked store's victim: the first way at or after the pointer that
+      // the held fill of the first miss has not reserved
+      w = shadow.pointer[s];
+      if (shadow.way_line(2'(s), sets[0], w) == line_of(sent[here[0]].f))
+        w = (w + 1) % 4;
+      second = frame_in(shadow.way_line(2'(s), sets[0], w), 3);
+      tick(60);
+      u_dram.let_through = 1;
+      tick(150);
+      here.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, second));
+      tick(60);
+      expect_reg(s + 1, 8'h08, 8'd9, 8'hFF, "IFT_USED with five write-back entries and four misses");
+      if (u_dram.writes_issued == 0 || u_dram.count(1, line_of(first)) != 1 || u_dram.log_q.size() != 1)
+        fail("bench: one credit did not send exactly the oldest write-back");
+      u_dram.withhold = 0;
+      drain();
+      tick(20);
+      expect_reg(s + 1, 8'h08, 8'h00, 8'hFF, "IFT_USED after the write-backs");
+      if (u_dram.count(1, line_of(second)) != 1 || u_dram.count(0, line_of(second)) != 1)
+        fail($sformatf("the line evicted by the parked store had %0d write-backs and %0d fills, expected one of each",
+                       u_dram.count(1, line_of(second)), u_dram.count(0, line_of(second))));
+      foreach (here[i])
+        void'(send(OP_FETCH, access_key(sent[here[i]].f), sent[here[i]].f));
+      drain();
+      shadow.lose_track();
+    end
     print_latency_figure();
   endtask
 
