@@ -55,7 +55,7 @@ runs named. The slice that the next top build holds is that of run
 | slice power on the workload | | 43.0 mW at TT | `slice-replace-signoff` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
 | flat timing, four contexts | no negative slack | setup -204.9 ps (func, SS, into slice 3), hold -19.4 ps (func, FF) and -18.8 ps (shift, FF) | `top-eco` (`make check-flat-timing`) |
-| mutants caught, all modules and control | 85% and 70% | slice 86.7% and 70.0% (`slice-replace-signoff`); top 93.3% and 75.0% (run mut_top), both with the bench's power-on fix | `signoff run --only mutants` |
+| mutants caught, all modules and control | 85% and 70% | slice 90.0% and 90.0%, top 93.3% and 85.0% (runs mut_slice, mut_top) | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
 | bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-replace-signoff`, `top-eco-signoff` |
 
@@ -185,3 +185,6 @@ Plan and flow:
   with 10 ps of margin added 4,181 buffers at the clock stage.
 - CI runs the two levels' function checks and the flow's checks side by
   side; the last CI run took 19 minutes (1124 s).
+- The bench cases added for the mutants (R3d, R7f, R7g, E11, R6f and the
+  tag copy in SP3) have run on the RTL only, not yet on the netlists
+  (gatesim).
