@@ -32,7 +32,7 @@ repair_clock_nets
 upsize_slow_clock_drivers $cts(clock_slew_target)
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 optimize_mirroring

@@ -19,6 +19,9 @@ proc eco_repair {slew_margin setup_margin hold_margin} {
   # segment reaches a pin) at the first setup move, at both levels.
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
+  # Hold buffers took 14 ps of setup at the slice's global route (run
+  # slice-margin), so setup is repaired once more around them.
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
 }
 
 # Master and location of every cell, before the edits.

@@ -22,7 +22,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 global_route -start_incremental
 detailed_placement

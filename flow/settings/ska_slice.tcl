@@ -58,6 +58,9 @@ set place(tap_distance) 25
 # ROUTING
 set route(signal_layers) {M2 M6}
 set route(clock_layers)  {M4 M6}
+# Global route's repair aims 10 ps past zero, for the 13 ps that detailed
+# routing lost against it in run slice-replace.
+set route(setup_margin)  10
 
 # CLOCK TREE
 set cts(macro_clock_pin)  clk
@@ -68,8 +71,11 @@ set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 # spread over 38 um (clknet_leaf_175).
 set cts(cluster_size)     16
 set cts(cluster_diameter) 30
-# Margins are in the library's unit, ps.
+# Margins are in the library's unit, ps. Setup is repaired 30 ps past zero,
+# since placement's wire estimate read the slice 32 ps better than global
+# route did after its own repair (run slice-replace).
 set cts(hold_margin)      10
+set cts(setup_margin)     30
 set cts(clock_slew_target) 50
 
 # ECO ON THE ROUTED DATABASE

@@ -74,6 +74,7 @@ set place(tap_distance) 25
 # ROUTING
 set route(signal_layers) {M2 M7}
 set route(clock_layers)  {M4 M7}
+set route(setup_margin)  0
 
 # CLOCK TREE
 set cts(clock_port)       core_clk
