@@ -315,6 +315,26 @@ before the tree is from the placer's routability estimate.
      - 0 (sign-off deck)
      - 35,143
      - 5,011
+   * - slice-replace-repeat
+     - slice
+     - GDS and views, flow of slice-replace on a new machine
+     - -28.3
+     - -1.66
+     - +9.0 ps
+     - 0
+     - 0 (router)
+     - 35,143
+     - 5,011
+   * - slice-margin
+     - slice
+     - GDS and views, setup margins at the clock stage and global route
+     - -17.8
+     - -0.38
+     - +7.5 ps
+     - 0
+     - 0 (router)
+     - 35,209
+     - 5,021
 
 Records, in this folder:
 
@@ -337,3 +357,4 @@ Records, in this folder:
 - Top: first ECO round on the routed database
 - Top: clock trunk with repeaters and a tap per slice region (trial)
 - Slice: placed again with renamed tie cells and smaller clock leaves
+- Slice: setup margins at the clock stage and global route
