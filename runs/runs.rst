@@ -335,6 +335,16 @@ before the tree is from the placer's routability estimate.
      - 0 (router)
      - 35,209
      - 5,021
+   * - slice-margin-signoff
+     - slice
+     - full sign-off run on slice-margin
+     - -17.8
+     - -0.38
+     - +7.5 ps
+     - 0
+     - 0 (sign-off deck)
+     - 35,209
+     - 5,022
 
 Records, in this folder:
 

@@ -1,16 +1,16 @@
 name,figure,value
 ska_slice,bench_hit_fetches_per_kcycle,1000
 ska_slice,bench_hit_latency_cycles,11
-ska_slice,cell_area_um2,5011.45
+ska_slice,cell_area_um2,5022.04
 ska_slice,core_area_um2,20845.6
 ska_slice,die_area_um2,22146.1
 ska_slice,excepted_endpoints,284
 ska_slice,exceptions,10
-ska_slice,hold_slack_ns,0.008961
+ska_slice,hold_slack_ns,0.007461
 ska_slice,max_delays_ns,1
 ska_slice,period_ns,1
-ska_slice,power_mw,42.9877
-ska_slice,setup_slack_ns,-0.028265
+ska_slice,power_mw,43.0022
+ska_slice,setup_slack_ns,-0.017812
 ska_slice,synth_cells,28763
 ska_slice,timed_endpoints,26580
-ska_slice,wire_length_um,276301
+ska_slice,wire_length_um,276015

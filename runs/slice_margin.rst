@@ -83,4 +83,43 @@ Moving the aligned clock gate one level up the tree gained 34 ps on cycle 7
 but broke the spare-pin input paths into the same registers (-22.3 ps on
 placement parasitics), so it was not taken.
 
-Sign-off of ``slice-margin`` is in run ``slice-margin-signoff``.
+Sign-off
+--------
+
+Run ``slice-margin-signoff`` (``signoff run signoff/ska_slice.toml -j 6
+--record``, 25 minutes; excerpt ``runs/excerpts/slice_signoff_margin.txt``)
+reads SIGNOFF OPEN: 26 checks pass and only slack is open.
+
+::
+
+   OPEN  slack   fail setup/func/SS: -0.017812 ns (at least 0),
+                 u_read_stages.local_tag[92]$_DFF_P_/QN to u_pipeline.s7_data_code[117]$_DFF_P_/D;
+                 67 of 12972 endpoints miss, by 0.3755 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice-replace-signoff
+     - slice-margin-signoff
+   * - setup at SS
+     - -28.3 ps, 247 endpoints, TNS -1.65 ns
+     - -17.8 ps, 67 endpoints, TNS -0.38 ns
+   * - hold
+     - +9.0 ps
+     - +7.5 ps
+   * - power at TT
+     - 43.0 mW
+     - 43.0 mW
+   * - ir, VDD and VSS
+     - 0.42%, 0.37%
+     - 0.42%, 0.38%
+   * - clock slew at TT (limit 60 ps)
+     - 47.4 ps
+     - 45.9 ps
+   * - gatesim
+     - 24 of 24
+     - 24 of 24, with the bench cases added for the mutants
+   * - mutants, all and control
+     - 86.7% and 70.0%
+     - 90.0% and 90.0%
