@@ -160,7 +160,7 @@ $(eval $(call flow_stage,ska_top,2_5_scan,$(FLOW_TOP)/2_4_power.odb,scan.tcl,,$(
 $(eval $(call flow_stage,ska_top,3_1_global,$(FLOW_TOP)/2_5_scan.odb,global_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
 $(eval $(call flow_stage,ska_top,3_2_detail,$(FLOW_TOP)/3_1_global.odb,detail_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
 $(eval $(call flow_stage,ska_top,4_1_cts,$(FLOW_TOP)/3_2_detail.odb,cts_top.tcl,constraints/ska_top.func.sdc flow/scripts/clocks.tcl $(FLOW_SLICE)/ska_slice_SS.latency,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) BLOCK_LATENCY=$(FLOW_SLICE)/ska_slice_SS.latency))
-$(eval $(call flow_stage,ska_top,5_1_grt,$(FLOW_TOP)/4_1_cts.odb,global_route.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_TOP)/reports))
+$(eval $(call flow_stage,ska_top,5_1_grt,$(FLOW_TOP)/4_1_cts.odb,global_route_top.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_TOP)/reports))
 $(eval $(call flow_stage,ska_top,5_2_route,$(FLOW_TOP)/5_1_grt.odb,detail_route.tcl,,$(FLOW_TOP_ENV) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
 $(eval $(call flow_stage,ska_top,5_3_eco,$(FLOW_TOP)/5_2_route.odb,eco.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
 $(eval $(call flow_stage,ska_top,5_3_eco2,$(FLOW_TOP)/5_3_eco.odb,eco2.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
