@@ -10,21 +10,17 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 
 ![ska_top after placement: four slices in a row, the spare banks at the centre of the north strip](runs/ska_top_placed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have
-been through complete sign-off runs. The top (run `top-eco`: the first full
-pass `top-pass1` with one ECO round on its routed database, record "Top:
-first ECO round on the routed database") is SIGNOFF FAIL with 21 checks
-passing, gatesim and drc among them; setup, hold, port skew, ring_clk clock
-slew, slew, the slices' scan inputs (equiv, rtl), LVS shorts of the slice's
-shared tie net, IR drop and levels are open or failed. It holds the slice
-of run `slice-eco` (SIGNOFF OPEN in its run before the RTL change). The
-slice rebuilt from the changed RTL (run `slice-rebuild`, record "Slice:
-rebuild after the first RTL change since the freeze") passes rtl and slew
-now, and misses setup by 31.6 ps; its tie cells' names stopped parasitics,
-power and ir (the flow now names them without brackets, untried until the
-slice is placed again). Flat timing
-across both levels fails setup, hold, skew and insertion delay (see Open
-items).
+The design is **not signed off**. The slice (run `slice-margin`, record
+"Slice: setup margins at the clock stage and global route") is SIGNOFF OPEN
+in run `slice-margin-signoff`: 26 checks pass and setup misses by 17.8 ps at
+SS. The top's last complete sign-off run is `top-eco-signoff` (SIGNOFF FAIL,
+21 checks passing), on an earlier slice and the earlier clock tree; setup,
+hold, port skew, ring_clk clock slew, slew, the slices' scan inputs (equiv,
+rtl), LVS shorts of the slice's shared tie net, IR drop and levels are open
+or failed there. The top is being built again on the slice of
+`slice-margin` with the rebuilt clock tree and power grid (run
+`top-margin`). Flat timing across both levels fails setup, hold, skew and
+insertion delay on the earlier top (see Open items).
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
 plan (RTL freeze), with the one change since (the IFT's assertions armed
@@ -34,30 +30,30 @@ after eight cycles of reset) and its reason.
 
 Figures come from the RTL of commit `e1a90fc`, with its one change since
 the freeze from runs `slice-rebuild` and `top-eco-signoff` on, and from the
-runs named. The slice that the next top build holds is that of run
-`slice-replace`; the run records are in `runs/` under the titles given.
+runs named. The slice that the top build `top-margin` holds is that of run
+`slice-margin`; the run records are in `runs/` under the titles given.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | bench `workload` |
 | key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | bench `latency`, `spare` |
 | slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
-| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup -28.3 ps at SS (247 endpoints, TNS -1.65 ns), hold +9.0 ps; the slice that `top-eco` holds: setup -17.3 ps, hold +8.9 ps | `slice-replace-signoff`; `slice-eco-signoff` |
+| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup -17.8 ps at SS (67 endpoints, TNS -0.38 ns), hold +7.5 ps; the slice that `top-eco` holds: setup -17.3 ps, hold +8.9 ps | `slice-margin-signoff`; `slice-eco-signoff` |
 | top setup slack at placement (slices by their placed views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
 | top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | after one ECO round: setup -130.4 ps at SS (210 endpoints), hold -27.0 ps at FF (43 endpoints); before it -129.5 ps and -40.3 ps | `top-eco-signoff`; `top-signoff-first` |
-| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,763 synthesised, 35,143 routed | `slice-replace-signoff`, `slice-replace` |
+| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,763 synthesised, 35,209 routed | `slice-margin-signoff`, `slice-margin` |
 | top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,675 synthesised, 30,891 routed | `top-eco` |
 | cells, both levels (plan about 111,000) | | 172,683: 4 x 35,448 in the slices the top holds and 30,891 in the top | `slice-eco-signoff`, `top-eco` |
-| SLVT share per level | at most 28% | slice 27.0%, top 22.0% | `slice-replace` (flow's Vt stage), `top-eco` (`make check-flat-timing`) |
+| SLVT share per level | at most 28% | slice 27.0%, top 22.0% | `slice-margin` (flow's Vt stage), `top-eco` (`make check-flat-timing`) |
 | core_clk skew across both levels | 100 ps | 191.1 ps at SS, 174.1 ps at FF | `top-eco` (`make check-flat-timing`) |
 | core_clk insertion delay | 595 ps | 662.3 ps at SS, flat | `top-eco` (`make check-flat-timing`) |
-| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.37% (VSS) (`slice-replace-signoff`), top 4.78% (VDD) and 4.96% (VSS) (`top-eco-signoff`) | |
-| slice power on the workload | | 43.0 mW at TT | `slice-replace-signoff` |
+| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.38% (VSS) (`slice-margin-signoff`), top 4.78% (VDD) and 4.96% (VSS) (`top-eco-signoff`) | |
+| slice power on the workload | | 43.0 mW at TT | `slice-margin-signoff` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
 | flat timing, four contexts | no negative slack | setup -204.9 ps (func, SS, into slice 3), hold -19.4 ps (func, FF) and -18.8 ps (shift, FF) | `top-eco` (`make check-flat-timing`) |
-| mutants caught, all modules and control | 85% and 70% | slice 90.0% and 90.0%, top 93.3% and 85.0% (runs mut_slice, mut_top) | `signoff run --only mutants` |
+| mutants caught, all modules and control | 85% and 70% | slice 90.0% and 90.0% (`slice-margin-signoff`), top 93.3% and 85.0% (run mut_top) | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
-| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-replace-signoff`, `top-eco-signoff` |
+| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 (before the bench cases added for the mutants) | `slice-margin-signoff`, `top-eco-signoff` |
 
 ## Requirements
 
@@ -116,17 +112,19 @@ stage when the content of its inputs changes.
 
 Every miss is on `signoff/pending` with its figure and run.
 
-Slice (`slice-replace`, placed again with renamed tie cells and clock
-leaves of at most 16 sinks within 30 um; sign-off run
-`slice-replace-signoff`, 45 minutes on 6 jobs, recorded in
-`runs/signoff.csv`): 25 checks pass, parasitics, power, ir and the TT clock
-slew among them.
+Slice (`slice-margin`: setup repaired with margins at the clock stage and
+global route; sign-off run `slice-margin-signoff`, 25 minutes on 6 jobs,
+recorded in `runs/signoff.csv`): SIGNOFF OPEN, 26 checks pass.
 
-- Setup misses by 28.3 ps at SS (247 endpoints, TNS -1.65 ns), the IFT's
-  local tag to the cycle 7 data code. The ECO round takes the routed slice
-  from -40.2 ps to -28.3 ps and no further.
-- The run read FAIL for a pending row of the clock slew that nothing failed
-  under any more (47.4 ps against 60); the row is removed.
+- Setup misses by 17.8 ps at SS (67 endpoints, TNS -0.38 ns), the IFT's
+  local tag to the cycle 7 data code. The record names two causes: the
+  skew that the derates make between the gated aligned registers and the
+  register tree, and hold buffers that stand ahead of shared scan and
+  functional fanouts.
+- A trial that gives each scan input a buffer of its own on its flop's
+  output (run `slice-scantap`, not in the flow) read -13.0 ps at global
+  route and -35.2 ps routed before its ECO round, against -23.6 and
+  -43.4 ps for `slice-margin`.
 
 Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
 `top-eco-signoff`, 92 min on 8 jobs: SIGNOFF FAIL, 21 checks pass):
@@ -168,11 +166,13 @@ Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
   skew 191.1 ps (limit 100) and insertion delay 662.3 ps (limit 595). Scan
   shift passes through every chain at both levels; the four-state reset
   simulation passes.
-- `make signoff` has not run from a clean checkout to its end. From this
-  session's stages (8 threads for routing): slice 164 minutes with its ECO
-  round, top about 4 hours with its ECO round, sign-off runs 66 and 92
-  minutes and the project's checks about 60 minutes: about 9 hours in all,
-  an estimate only.
+- `make signoff` has not run from a clean checkout to its end. On an
+  otherwise idle machine (8 threads for routing) the slice took 115 minutes
+  from synthesis to its views (run `slice-replace-repeat`) and its sign-off
+  25 minutes; the top reached global route in 100 minutes (run
+  `top-margin`), and earlier top runs took about 100 minutes in detailed
+  route and 100 in the ECO round under load. The top's sign-off took 92
+  minutes and the project's checks about 60.
 
 Plan and flow:
 
@@ -180,11 +180,15 @@ Plan and flow:
   in-flight table").
 - The slice constraint file holds its first budgets (60% outside); it has not
   been rebudgeted from flat timing with extracted parasitics.
-- Detailed routing of the slice took 51 minutes on 8 threads (13,438
-  violations after the first pass), twice the previous run, after hold repair
-  with 10 ps of margin added 4,181 buffers at the clock stage.
+- Hold repair at the slice's clock stage adds about 4,000 buffers, most of
+  them on scan inputs. Detailed routing of the slice took 35 minutes on 8
+  threads in run `slice-margin` (13,378 violations after the first pass).
 - CI runs the two levels' function checks and the flow's checks side by
   side; the last CI run took 19 minutes (1124 s).
 - The bench cases added for the mutants (R3d, R7f, R7g, E11, R6f and the
-  tag copy in SP3) have run on the RTL only, not yet on the netlists
-  (gatesim).
+  tag copy in SP3) pass on the slice's netlists (gatesim in
+  `slice-margin-signoff`) and have not yet run on the top's.
+- The top's global-route stage (`global_route_top.tcl`) repeats the
+  slice's, except that its setup repair keeps buffers; the two become one
+  script when the slice is next built, since any change to the slice's
+  stage rebuilds the slice from global route.
