@@ -345,6 +345,16 @@ before the tree is from the placer's routability estimate.
      - 0 (sign-off deck)
      - 35,209
      - 5,022
+   * - slice-scantap
+     - slice
+     - routed; ECO round stopped (DRT-1231)
+     - -35.2
+     - -3.86
+     - +4.4 ps
+     - 0
+     - 0 (router)
+     - 38,423
+     - 5,255
 
 Records, in this folder:
 

@@ -83,6 +83,40 @@ Moving the aligned clock gate one level up the tree gained 34 ps on cycle 7
 but broke the spare-pin input paths into the same registers (-22.3 ps on
 placement parasitics), so it was not taken.
 
+Trial: a buffer of its own for every scan input
+-----------------------------------------------
+
+Run ``slice-scantap`` (a trial step in the clock stage, not in the flow) put a BUFx2 between
+each flop output and the scan input it feeds, where that output or its
+buffer tree also drives functional pins, at the start of the clock stage.
+It added 6,130 such buffers, and hold repair at the clock stage then found
+1,194 endpoints (3,340 in ``slice-margin``) and added 1,485 buffers (4,002).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-margin
+     - slice-scantap
+   * - clock stage, setup and hold
+     - +11.0 ps, +4.8 ps
+     - +7.2 ps, +8.7 ps
+   * - global route, after repair
+     - -23.6 ps, TNS -0.22 ns; 392 hold buffers
+     - -13.0 ps, TNS -0.54 ns; 127 hold buffers
+   * - routed, extracted, before the ECO
+     - -43.4 ps, TNS -2.58 ns
+     - -35.2 ps, TNS -3.86 ns
+   * - cells, routed
+     - 35,209 (after the Vt stage)
+     - 38,423, 5,255 um2
+
+The ECO round's detailed route stopped with DRT-1231 (no access point on
+``u_pipeline.s8_keys[19]$_DFF_P_/SI``) on a net it had not changed, so the
+trial has no ECO, Vt or sign-off figures. Worst slack improved by 8 to 11
+ps up to routing, for 3,200 more cells and a worse TNS. It is kept out of
+the flow until the ECO round routes it.
+
 Sign-off
 --------
 

@@ -124,7 +124,8 @@ recorded in `runs/signoff.csv`): SIGNOFF OPEN, 26 checks pass.
 - A trial that gives each scan input a buffer of its own on its flop's
   output (run `slice-scantap`, not in the flow) read -13.0 ps at global
   route and -35.2 ps routed before its ECO round, against -23.6 and
-  -43.4 ps for `slice-margin`.
+  -43.4 ps for `slice-margin`, with 3,200 more cells. Its ECO round stopped
+  with DRT-1231 on a scan input it had not changed.
 
 Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
 `top-eco-signoff`, 92 min on 8 jobs: SIGNOFF FAIL, 21 checks pass):
