@@ -355,6 +355,16 @@ before the tree is from the placer's routability estimate.
      - 0 (router)
      - 38,423
      - 5,255
+   * - top-margin
+     - top
+     - global route on the slice of slice-margin
+     - -22.2
+     - -0.02
+     - -12.0 ps
+     - 0
+     - not run
+     - not recorded
+     - not recorded
 
 Records, in this folder:
 
@@ -378,3 +388,4 @@ Records, in this folder:
 - Top: clock trunk with repeaters and a tap per slice region (trial)
 - Slice: placed again with renamed tie cells and smaller clock leaves
 - Slice: setup margins at the clock stage and global route
+- Top: build on the slice of slice-margin
