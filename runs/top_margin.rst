@@ -47,3 +47,18 @@ stays. The stage is ``global_route_top.tcl``.
    * - global route, after repair
      - setup -22.2 ps (TNS -0.02 ns), hold -12.0 ps at a scan input of the
        ring node that hold repair could not mend (RSZ-0064); overflow 0
+   * - detailed route
+     - 17,026 violations after the first pass, 0 at the end, 0 antenna
+       violations; 70 minutes on 8 threads
+   * - routed, extracted, before the ECO round
+     - setup -74.0 ps, TNS -2.42 ns, hold -20.4 ps; pins up to 594 ps of
+       slew against 320 (``u_response_merge.stage_word[54]``)
+   * - ECO round, repair (estimates)
+     - 202 nets over the slew limit, 188 buffers; setup +5.7 ps after 70
+       cells resized; 47 hold buffers; 436 cells new, resized or moved and
+       6,669 nets to route again
+
+Routed and extracted, the top reads -74.0 ps against -129.5 ps for
+``top-pass1`` at the same point, with the new clock tree. The figures
+after the ECO round, the Vt stage and the sign-off of this top are not in
+this record.
