@@ -357,12 +357,12 @@ before the tree is from the placer's routability estimate.
      - 5,255
    * - top-margin
      - top
-     - global route on the slice of slice-margin
-     - -22.2
-     - -0.02
-     - -12.0 ps
+     - routed on the slice of slice-margin, before its ECO round
+     - -74.0
+     - -2.42
+     - -20.4 ps
      - 0
-     - not run
+     - 0 (router)
      - not recorded
      - not recorded
 

@@ -17,9 +17,12 @@ SS. The top's last complete sign-off run is `top-eco-signoff` (SIGNOFF FAIL,
 21 checks passing), on an earlier slice and the earlier clock tree; setup,
 hold, port skew, ring_clk clock slew, slew, the slices' scan inputs (equiv,
 rtl), LVS shorts of the slice's shared tie net, IR drop and levels are open
-or failed there. The top is being built again on the slice of
+or failed there. The top has been built again on the slice of
 `slice-margin` with the rebuilt clock tree and power grid (run
-`top-margin`). Flat timing across both levels fails setup, hold, skew and
+`top-margin`, record "Top: build on the slice of slice-margin"): routed
+with no violations, it reads setup -74.0 ps and hold -20.4 ps before its
+ECO round (-129.5 ps on the earlier tree); its ECO round, Vt stage and
+sign-off are not yet measured. Flat timing across both levels fails setup, hold, skew and
 insertion delay on the earlier top (see Open items).
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
