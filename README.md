@@ -148,9 +148,10 @@ Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
   +5.7 ps at the clock stage. Judged at global route only (run
   `top-clock-trial2`, where the request lines to slice 3 were repaired);
   routed and signed-off figures wait for the next top build. Run
-  `top-rebuild` (on the slice of `slice-replace`) reached its clock stage
-  with setup +2.3 ps, hold +8.5 ps and the top's registers within 514 to
-  569 ps; it had not finished routing when these figures were written.
+  `top-margin` (on the slice of `slice-margin`) reached its clock stage at
+  setup -0.2 ps and hold +8.2 ps with the top's registers within 527 to
+  577 ps, global route at -22.2 ps and -12.0 ps with no overflow, and
+  routing at -74.0 ps and -20.4 ps (extracted, before its ECO round).
 - equiv and rtl: the slices' scan inputs, which the stitching rewired; the
   flow now stitches the top's segment after the last slice. lvs: four
   shorts of the earlier slice's shared tie net. Both take effect when the
