@@ -193,6 +193,15 @@ Plan and flow:
 - The bench cases added for the mutants (R3d, R7f, R7g, E11, R6f and the
   tag copy in SP3) pass on the slice's netlists (gatesim in
   `slice-margin-signoff`) and have not yet run on the top's.
+- Mutants that survive the bench. In the slice, 4 (`held_key[2]`
+  inverted) is equivalent, since the bit is fed back in every cycle that
+  is not a slot cycle and read only in slot cycles. Mutants 22 and 102 are
+  equivalent within the credit limits and the IFT's entry assertion. 24
+  changes only which line replays first, which the interface leaves open,
+  and 94 (entry 15's state) is not reached by any case yet. In the top, 21
+  and 109 are equivalent under the clock parity of the spare banks and
+  the response merge, and 15 changes only the order of fill commands.
+  98 and 104 are not reached by any case yet.
 - The top's global-route stage (`global_route_top.tcl`) repeats the
   slice's, except that its setup repair keeps buffers; the two become one
   script when the slice is next built, since any change to the slice's
