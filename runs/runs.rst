@@ -357,10 +357,10 @@ before the tree is from the placer's routability estimate.
      - 5,255
    * - top-margin
      - top
-     - routed on the slice of slice-margin, before its ECO round
-     - -74.0
-     - -2.42
-     - -20.4 ps
+     - routed on the slice of slice-margin, after its ECO round
+     - -62.8
+     - -1.03
+     - +1.1 ps
      - 0
      - 0 (router)
      - not recorded

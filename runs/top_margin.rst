@@ -58,7 +58,11 @@ stays. The stage is ``global_route_top.tcl``.
        cells resized; 47 hold buffers; 436 cells new, resized or moved and
        6,669 nets to route again
 
+   * - after the ECO round, extracted
+     - setup -62.8 ps, TNS -1.03 ns, hold +1.1 ps; 0 route violations;
+       34 pins still over the slew limit, worst 418 ps (``_40562_/A1``)
+
 Routed and extracted, the top reads -74.0 ps against -129.5 ps for
-``top-pass1`` at the same point, with the new clock tree. The figures
-after the ECO round, the Vt stage and the sign-off of this top are not in
-this record.
+``top-pass1`` at the same point, with the new clock tree, and -62.8 ps
+after the ECO round (``top-eco``: -130.4 ps). The Vt stage, GDS and
+sign-off of this top had not run when this record was written.

@@ -21,8 +21,9 @@ or failed there. The top has been built again on the slice of
 `slice-margin` with the rebuilt clock tree and power grid (run
 `top-margin`, record "Top: build on the slice of slice-margin"): routed
 with no violations, it reads setup -74.0 ps and hold -20.4 ps before its
-ECO round (-129.5 ps on the earlier tree); its ECO round, Vt stage and
-sign-off are not yet measured. Flat timing across both levels fails setup, hold, skew and
+ECO round (-129.5 ps on the earlier tree) and -62.8 ps and +1.1 ps after
+it, with 34 pins over the slew limit; its Vt stage, GDS and sign-off are
+not yet measured. Flat timing across both levels fails setup, hold, skew and
 insertion delay on the earlier top (see Open items).
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
@@ -151,7 +152,9 @@ Top (`top-eco`: `top-pass1` with one ECO round; sign-off run
   `top-margin` (on the slice of `slice-margin`) reached its clock stage at
   setup -0.2 ps and hold +8.2 ps with the top's registers within 527 to
   577 ps, global route at -22.2 ps and -12.0 ps with no overflow, and
-  routing at -74.0 ps and -20.4 ps (extracted, before its ECO round).
+  routing at -74.0 ps and -20.4 ps (extracted, before its ECO round), and
+  -62.8 ps and +1.1 ps after the ECO round (TNS -1.03 ns, 34 pins over
+  the slew limit).
 - equiv and rtl: the slices' scan inputs, which the stitching rewired; the
   flow now stitches the top's segment after the last slice. lvs: four
   shorts of the earlier slice's shared tie net. Both take effect when the
