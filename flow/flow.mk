@@ -117,7 +117,9 @@ $(eval $(call flow_stage,ska_slice,5_2_route,$(FLOW_SLICE)/5_1_grt.odb,detail_ro
 $(eval $(call flow_stage,ska_slice,5_3_eco,$(FLOW_SLICE)/5_2_route.odb,eco.tcl,constraints/ska_slice.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
 $(eval $(call flow_stage,ska_slice,5_3_eco2,$(FLOW_SLICE)/5_3_eco.odb,eco2.tcl,constraints/ska_slice.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SETTINGS)/ska_slice_eco2.tcl,$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
 $(eval $(call flow_stage,ska_slice,5_4_vt,$(FLOW_SLICE)/$(FLOW_ECO_LAST).odb,vt_swap.tcl,constraints/ska_slice.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_BOTH_CORNERS)))
-$(eval $(call flow_stage,ska_slice,6_1_final,$(FLOW_SLICE)/5_4_vt.odb,finish.tcl))
+# Useful skew on the routed slice by the flavour of clock cells.
+$(eval $(call flow_stage,ska_slice,5_5_skew,$(FLOW_SLICE)/5_4_vt.odb,clock_skew.tcl,constraints/ska_slice.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl $(FLOW_SETTINGS)/ska_slice_skew.tcl,$(FLOW_BOTH_CORNERS) SKEW_SETTINGS=$(FLOW_SETTINGS)/ska_slice_skew.tcl))
+$(eval $(call flow_stage,ska_slice,6_1_final,$(FLOW_SLICE)/5_5_skew.odb,finish.tcl))
 $(eval $(call flow_gds,ska_slice))
 $(eval $(call flow_picture,ska_slice))
 
@@ -151,6 +153,8 @@ $(FLOW_SLICE)/stamps/abstract_lef: $(FLOW_SLICE_VIEW_ODB) flow/scripts/abstract.
 .SECONDARY: $(foreach corner,SS TT FF,$(FLOW_SLICE)/stamps/abstract_$(corner))
 
 # TOP
+# Every stage that times the top reads the slice's views, so each depends
+# on them.
 FLOW_TOP_ENV = EXTRA_LEFS=$(FLOW_SLICE)/ska_slice.lef EXTRA_LIBS=$(FLOW_SLICE)/ska_slice_CORNER.lib
 $(eval $(call flow_synth,ska_top,FLOW_TOP_RTL,TOP_RTL))
 $(eval $(call flow_stage,ska_top,2_1_floorplan,$(FLOW_TOP)/1_synth.v,floorplan.tcl,$(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV)))
@@ -158,14 +162,14 @@ $(eval $(call flow_stage,ska_top,2_2_macros,$(FLOW_TOP)/2_1_floorplan.odb,macros
 $(eval $(call flow_stage,ska_top,2_3_pins,$(FLOW_TOP)/2_2_macros.odb,pins.tcl,,$(FLOW_TOP_ENV)))
 $(eval $(call flow_stage,ska_top,2_4_power,$(FLOW_TOP)/2_3_pins.odb,power.tcl,flow/scripts/pdn_top.tcl,$(FLOW_TOP_ENV)))
 $(eval $(call flow_stage,ska_top,2_5_scan,$(FLOW_TOP)/2_4_power.odb,scan.tcl,,$(FLOW_TOP_ENV)))
-$(eval $(call flow_stage,ska_top,3_1_global,$(FLOW_TOP)/2_5_scan.odb,global_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
-$(eval $(call flow_stage,ska_top,3_2_detail,$(FLOW_TOP)/3_1_global.odb,detail_place.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV)))
-$(eval $(call flow_stage,ska_top,4_1_cts,$(FLOW_TOP)/3_2_detail.odb,cts_top.tcl,constraints/ska_top.func.sdc flow/scripts/clocks.tcl $(FLOW_SLICE)/ska_slice_SS.latency,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) BLOCK_LATENCY=$(FLOW_SLICE)/ska_slice_SS.latency))
-$(eval $(call flow_stage,ska_top,5_1_grt,$(FLOW_TOP)/4_1_cts.odb,global_route_top.tcl,constraints/ska_top.func.sdc,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_TOP)/reports))
+$(eval $(call flow_stage,ska_top,3_1_global,$(FLOW_TOP)/2_5_scan.odb,global_place.tcl,constraints/ska_top.func.sdc $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,3_2_detail,$(FLOW_TOP)/3_1_global.odb,detail_place.tcl,constraints/ska_top.func.sdc $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV)))
+$(eval $(call flow_stage,ska_top,4_1_cts,$(FLOW_TOP)/3_2_detail.odb,cts_top.tcl,constraints/ska_top.func.sdc flow/scripts/clocks.tcl $(FLOW_SLICE)/ska_slice_SS.latency $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) BLOCK_LATENCY=$(FLOW_SLICE)/ska_slice_SS.latency))
+$(eval $(call flow_stage,ska_top,5_1_grt,$(FLOW_TOP)/4_1_cts.odb,global_route_top.tcl,constraints/ska_top.func.sdc $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_TOP)/reports))
 $(eval $(call flow_stage,ska_top,5_2_route,$(FLOW_TOP)/5_1_grt.odb,detail_route.tcl,,$(FLOW_TOP_ENV) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
-$(eval $(call flow_stage,ska_top,5_3_eco,$(FLOW_TOP)/5_2_route.odb,eco.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
-$(eval $(call flow_stage,ska_top,5_3_eco2,$(FLOW_TOP)/5_3_eco.odb,eco2.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SETTINGS)/ska_top_eco2.tcl,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
-$(eval $(call flow_stage,ska_top,5_4_vt,$(FLOW_TOP)/$(FLOW_TOP_ECO_LAST).odb,vt_swap.tcl,constraints/ska_top.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_top,5_3_eco,$(FLOW_TOP)/5_2_route.odb,eco.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
+$(eval $(call flow_stage,ska_top,5_3_eco2,$(FLOW_TOP)/5_3_eco.odb,eco2.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SETTINGS)/ska_top_eco2.tcl $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
+$(eval $(call flow_stage,ska_top,5_4_vt,$(FLOW_TOP)/$(FLOW_TOP_ECO_LAST).odb,vt_swap.tcl,constraints/ska_top.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_top,6_1_final,$(FLOW_TOP)/5_4_vt.odb,finish.tcl,,$(FLOW_TOP_ENV)))
 $(eval $(call flow_gds,ska_top,$(abspath $(FLOW_SLICE)/ska_slice.lef),$(FLOW_SLICE)/ska_slice.gds))
 $(eval $(call flow_picture,ska_top))
