@@ -423,6 +423,38 @@ before the tree is from the placer's routability estimate.
      - not routed
      - not recorded
      - not recorded
+   * - top-pins-centre-plain-route
+     - top
+     - trial: the clock-stage database of top-pins-centre through global
+       route without the resistance-aware route
+     - -219.5
+     - not recorded
+     - -130.6 ps
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+   * - slice-skew
+     - slice
+     - slice-margin's databases with the useful-skew stage (5_5_skew, 14
+       clock and path cells to another flavour), GDS and views
+     - +0.05 (flow's extraction)
+     - 0.00
+     - +5.1 ps
+     - 0
+     - 0 (router)
+     - 35,209
+     - 5,022
+   * - slice-skew-signoff
+     - slice
+     - full sign-off run on slice-skew: SIGNOFF PASS
+     - +0.054
+     - 0.00
+     - +5.8 ps
+     - 0
+     - 0 (sign-off deck)
+     - 35,209
+     - 5,022
 
 Records, in this folder:
 
@@ -449,3 +481,4 @@ Records, in this folder:
 - Top: build on the slice of slice-margin
 - Top: rebuild with M8 at 6 um, the leaf split fixed and a route margin
 - Top: north ports packed at the centre (trial)
+- Slice: useful skew by the flavour of clock cells

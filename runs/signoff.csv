@@ -6,11 +6,11 @@ ska_slice,core_area_um2,20845.6
 ska_slice,die_area_um2,22146.1
 ska_slice,excepted_endpoints,284
 ska_slice,exceptions,10
-ska_slice,hold_slack_ns,0.007461
+ska_slice,hold_slack_ns,0.005832
 ska_slice,max_delays_ns,1
 ska_slice,period_ns,1
-ska_slice,power_mw,43.0022
-ska_slice,setup_slack_ns,-0.017812
+ska_slice,power_mw,43.0051
+ska_slice,setup_slack_ns,5.4e-05
 ska_slice,synth_cells,28763
 ska_slice,timed_endpoints,26580
 ska_slice,wire_length_um,276015

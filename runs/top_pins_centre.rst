@@ -88,3 +88,51 @@ resistance-aware route is the first suspect, since the placement-stage
 repair had cleared slew). Decision: the flow stays as committed; the trial
 is not taken on to detailed route. Next: the same trial without
 ``-resistance_aware``, judged again at global route.
+
+Without the resistance-aware route
+----------------------------------
+
+Run ``top-pins-centre-plain-route`` took the clock-stage database of
+``top-pins-centre`` through global route again with the committed
+``global_route_top.tcl`` (no ``-critical_nets_percentage``, no
+``-resistance_aware``), everything else equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's estimates)
+     - top-pins-centre
+     - top-pins-centre-plain-route
+   * - global-route wire length
+     - 904,034 um
+     - 1,000,002 um
+   * - slew repair
+     - 116 nets, 176 buffers
+     - 454 nets and 15 capacitance violations, 809 buffers
+   * - setup before its repair, after setup repair
+     - -397.1 ps (565 endpoints), -44.9 ps
+     - -510.8 ps (899 endpoints), -63.0 ps
+   * - hold repair
+     - from -123.8 to -13.8 ps
+     - from -213.8 to -131.8 ps (499 endpoints)
+   * - end of the stage
+     - setup -76.5 ps, hold -13.8 ps
+     - setup -219.5 ps, hold -130.6 ps
+
+The resistance-aware route is the better of the two on every figure, so it
+is not the cause of the misses.
+
+Where the misses appear
+-----------------------
+
+A timing session on the same clock-stage database ran the trial's global
+route (resistance-aware, 10% critical nets) and read timing on its
+parasitics before any repair: setup -42.1 ps and hold +6.1 ps (FF,
+``u_top_registers.base[8]`` scan input). The stage's own log reads setup
+-397.1 ps (565 endpoints) at the start of its setup repair, after the slew
+repair (176 buffers), the incremental route and the legalisation that
+follows it, and hold -123.8 ps at the start of its hold repair. The misses
+therefore come with the repairs and the incremental routes inside the
+stage, not with the ports or the clock balance; which of those steps makes
+them was not separated. In ``top-rebuild`` the same first read was -239.4
+ps, also after the slew repair.

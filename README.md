@@ -10,17 +10,20 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 
 ![ska_top after placement: four slices in a row, the spare banks at the centre of the north strip](runs/ska_top_placed.png)
 
-The design is **not signed off**. The slice (run `slice-margin`, record
-"Slice: setup margins at the clock stage and global route") is SIGNOFF OPEN
-in run `slice-margin-signoff`: 26 checks pass and setup misses by 17.8 ps at
-SS. The top, built on that slice (run `top-rebuild`, record "Top: rebuild
-with M8 at 6 um, the leaf split fixed and a route margin", with the flow's
-two ECO rounds), is SIGNOFF OPEN in run `top-rebuild-eco2-signoff`: 25
-checks pass, none fails, and four are open on their pending rows (see Open
-items): setup misses by 73.0 ps, 10 pins are over the slew limit, port
-skew is 57.3 ps against 50, and levels waits on the slice. Hold, clock
-slew, IR drop (1.80%), equiv, rtl, LVS, structure and DRC pass. Flat timing
-across both levels is in Open items.
+The design is **not signed off** as a whole. The slice is signed off: run
+`slice-skew` (the databases of `slice-margin` with the useful-skew stage,
+record "Slice: useful skew by the flavour of clock cells") reads SIGNOFF
+PASS in run `slice-skew-signoff`, 27 checks passing, with a setup margin of
+0.054 ps at SS. The top that was signed off, `top-rebuild` (record "Top:
+rebuild with M8 at 6 um, the leaf split fixed and a route margin", with the
+flow's two ECO rounds), holds the slice of `slice-margin`, whose abstract
+is the same but whose timing views and GDS are not. It is SIGNOFF OPEN in
+run `top-rebuild-eco2-signoff`: 25 checks pass, none fails, and four are
+open on their pending rows (see Open items): setup misses by 73.0 ps, 10
+pins are over the slew limit, port skew is 57.3 ps against 50, and levels
+reads the slice it holds. Hold, clock slew, IR drop (1.80%), equiv, rtl,
+LVS, structure and DRC pass. The top has not yet been built again on the
+slice of `slice-skew`. Flat timing across both levels is in Open items.
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
 plan (RTL freeze), with the one change since (the IFT's assertions armed
@@ -38,17 +41,17 @@ runs named. The slice that the top build `top-margin` holds is that of run
 | hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | bench `workload` |
 | key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | bench `latency`, `spare` |
 | slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
-| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup -17.8 ps at SS (67 endpoints, TNS -0.38 ns), hold +7.5 ps; the slice that `top-eco` holds: setup -17.3 ps, hold +8.9 ps | `slice-margin-signoff`; `slice-eco-signoff` |
+| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup +0.054 ps at SS, hold +5.8 ps (FF); before the useful-skew stage setup -17.8 ps (67 endpoints, TNS -0.38 ns) | `slice-skew-signoff`; `slice-margin-signoff` |
 | top setup slack at placement (slices by their placed views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
 | top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | after two ECO rounds: setup -73.0 ps at SS (61 endpoints, TNS -1.04 ns), hold +8.5 ps; after one round -83.7 ps (TNS -5.15 ns) and +6.7 ps | `top-rebuild-eco2-signoff`; `top-rebuild-signoff` |
 | slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,763 synthesised, 35,209 routed | `slice-margin-signoff`, `slice-margin` |
 | top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,675 synthesised, 30,931 routed | `top-rebuild` |
 | cells, both levels (plan about 111,000) | | 171,767: 4 x 35,209 in the slices the top holds and 30,931 in the top | `slice-margin`, `top-rebuild` |
-| SLVT share per level | at most 28% | slice 27.0%, top 21.1% | `slice-margin`, `top-rebuild` (`make check-flat-timing`) |
+| SLVT share per level | at most 28% | slice 27.0% (27.02% after the useful-skew stage, `slice-skew`), top 21.1% | `slice-margin`, `top-rebuild` (`make check-flat-timing`) |
 | core_clk skew across both levels | 100 ps | 122.0 ps at SS, 87.1 ps at FF (`top-margin`: 112.2 ps at SS) | `top-rebuild` (`make check-flat-timing`) |
 | core_clk insertion delay | 595 ps | 673.4 ps at SS, flat (`top-margin`: 660.5 ps) | `top-rebuild` (`make check-flat-timing`) |
-| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.38% (VSS) (`slice-margin-signoff`), top 1.80% (VDD) and 1.74% (VSS) (`top-rebuild-eco2-signoff`, as in `top-rebuild-signoff`; 3.61% and 3.52% in `top-margin-signoff`) | |
-| slice power on the workload | | 43.0 mW at TT | `slice-margin-signoff` |
+| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.38% (VSS) (`slice-skew-signoff`, as in `slice-margin-signoff`), top 1.80% (VDD) and 1.74% (VSS) (`top-rebuild-eco2-signoff`, as in `top-rebuild-signoff`; 3.61% and 3.52% in `top-margin-signoff`) | |
+| slice power on the workload | | 43.0 mW at TT | `slice-skew-signoff` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
 | flat timing, four contexts | no negative slack | setup -137.4 ps (func, SS, into slice 0), hold -8.6 ps (func, FF) and -9.7 ps (shift, FF) | `top-rebuild` (`make check-flat-timing`) |
 | mutants caught, all modules and control | 85% and 70% | slice 90.0% and 90.0% (`slice-margin-signoff`), top 93.3% and 85.0% (`top-margin-signoff`, `top-rebuild-signoff`) | `signoff run --only mutants` |
@@ -112,29 +115,27 @@ stage when the content of its inputs changes.
 
 Every miss is on `signoff/pending` with its figure and run.
 
-Slice (`slice-margin`: setup repaired with margins at the clock stage and
-global route; sign-off run `slice-margin-signoff`, 25 minutes on 6 jobs,
-recorded in `runs/signoff.csv`): SIGNOFF OPEN, 26 checks pass.
+Slice (`slice-skew`: the databases of `slice-margin` with the useful-skew
+stage; sign-off run `slice-skew-signoff`, 29 minutes on 6 jobs, recorded
+in `runs/signoff.csv`): SIGNOFF PASS, 27 checks pass. Nothing of the slice
+is pending, but:
 
-- Setup misses by 17.8 ps at SS (67 endpoints, TNS -0.38 ns), the IFT's
-  local tag to the cycle 7 data code. The record names two causes: the
-  skew that the derates make between the gated aligned registers and the
-  register tree, and hold buffers that stand ahead of shared scan and
-  functional fanouts.
-- A trial that gives each scan input a buffer of its own on its flop's
-  output (run `slice-scantap`, not in the flow) read -13.0 ps at global
-  route and -35.2 ps routed before its ECO round, against -23.6 and
-  -43.4 ps for `slice-margin`, with 3,200 more cells. Its ECO round stopped
-  with DRT-1231 on a scan input it had not changed.
-- A second ECO round that routes again after DRT-1231 (run
-  `slice-eco2-retry`, not in the flow) ended its detailed route with 749
-  violations and read -19.6 ps, so the slice stays on one round (record
-  "Slice: second ECO round with split clock leaves"). By the flow's
-  extraction of the routed slice, the failing endpoints sit on 19 clock
-  leaves; on three of the five that hold most of them (44 of 67) the same
-  registers launch paths that already miss setup (-2.5 to -7.0 ps), and on
-  the other two the margin is 1.2 and 21.8 ps, so a later clock on those
-  leaves cannot close the path.
+- The setup margin is 0.054 ps at SS (`u_read_stages.op[21]` to
+  `u_pipeline.s7_data_code[111]`). The useful-skew stage stopped there
+  short of its 5 ps target: every further move on the worst path lowered
+  the worst slack elsewhere or took hold under 5 ps (record "Slice: useful
+  skew by the flavour of clock cells"). The cycle 7 path itself (about
+  925 ps of logic from the aligned registers) has not been shortened.
+- The stage counts SLVT cells with a loop of the same shape as the Vt
+  stage's (`duplicates`); the two become one procedure when the slice is
+  next built from its Vt stage, since a change to `vt_swap.tcl` rebuilds
+  both levels from there.
+- Earlier trials, not in the flow: a buffer of its own for every scan
+  input (run `slice-scantap`: -13.0 ps at global route against -23.6 ps,
+  3,200 more cells, its ECO round stopped with DRT-1231), and a second ECO
+  round that routes again after DRT-1231 (run `slice-eco2-retry`: 749
+  route violations, -19.6 ps; record "Slice: second ECO round with split
+  clock leaves").
 
 Top (`top-rebuild`: built on the slice of `slice-margin` with the flow of
 commits `4c0ad96` and `764ba75`, taken to GDS with the flow's two ECO
@@ -150,7 +151,12 @@ rounds by `make top-gds top-picture`; sign-off run
   the other. 10 pins are over the slew limit (38 after one round).
 - Port skew 57.3 ps at SS (limit 50; 9 of 364 port registers over, the
   DRAM port's fill data registers early; 62.0 ps after one round).
-- levels: the slice's own run reads SIGNOFF OPEN.
+- levels: the top holds the slice of `slice-margin`, whose own run reads
+  SIGNOFF OPEN. The slice now signed off (`slice-skew`) has the same
+  abstract; the top is being built again on its views and GDS, which
+  `make top-gds` now does, since every top stage that times reads the
+  slice's views (the stamps of placement, repair and the ECO rounds did
+  not name them before).
 - Passed on this top, open or failed on `top-margin-signoff`: hold at every
   corner, clock slew at TT (the ring node's leaves now stand at their
   registers), IR drop 1.80% (VDD) and 1.74% (VSS) against 3.61% and 3.52%
@@ -187,7 +193,12 @@ rounds by `make top-gds top-picture`; sign-off run
   the top's registers balanced 45 ps earlier (run `top-pins-centre`, not in
   the flow; `runs/trials/top_pins_centre.patch`) improved setup after the
   repair from -106.4 to -44.9 ps but ended the stage with hold -13.8 ps and
-  766 pins over the slew limit; it was not routed.
+  766 pins over the slew limit; it was not routed. Without the
+  resistance-aware route the stage ended far worse (setup -219.5 ps, hold
+  -130.6 ps; run `top-pins-centre-plain-route`). On the trial's own route,
+  timing read before any repair was setup -42.1 ps and hold +6.1 ps, and
+  -397.1 ps and -123.8 ps after the slew repair, the incremental route and
+  legalisation inside the stage, so the misses come with those steps.
 
 Plan and flow:
 
