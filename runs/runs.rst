@@ -455,6 +455,39 @@ before the tree is from the placer's routability estimate.
      - 0 (sign-off deck)
      - 35,209
      - 5,022
+   * - top-skew
+     - top
+     - committed flow on the slice of slice-skew: global-route stage
+       stopped with GRT-0116 on its last incremental route
+     - -84.9 (after repair)
+     - not recorded
+     - +3.8 ps
+     - GRT-0116
+     - not routed
+     - not recorded
+     - not recorded
+   * - top-pins-centre-b
+     - top
+     - trial: ports at the centre, resistance-aware route, no route
+       allowance, on the slice of slice-skew; stopped in global route
+     - -527.5 (before repair)
+     - -85.36
+     - not measured
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+   * - top-skew-grt2
+     - top
+     - top-skew's clock stage through the global-route stage with full
+       resistance-aware routes after each repair
+     - -26.6
+     - -0.38
+     - +7.1 ps
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
 
 Records, in this folder:
 
@@ -482,3 +515,4 @@ Records, in this folder:
 - Top: rebuild with M8 at 6 um, the leaf split fixed and a route margin
 - Top: north ports packed at the centre (trial)
 - Slice: useful skew by the flavour of clock cells
+- Top: rebuild on the slice of slice-skew, and full routes in its global-route stage

@@ -1,0 +1,111 @@
+Top: rebuild on the slice of slice-skew, and full routes in its global-route stage
+===================================================================================
+
+The slice of run ``slice-skew`` has the abstract of ``slice-margin`` and
+other timing views (14 clock and path cells in another flavour; mean
+register arrival 248.1 ps at SS against 245.6). The top was built again on
+it with ``make top-gds top-picture`` (run ``top-skew``).
+
+Stage dependencies
+------------------
+
+The floorplan's stamp names the slice's views, but the new floorplan was
+the same database, so make went on to the clock stage and kept the old
+placement. Timing-driven placement, the placement's setup repair, global
+route, the ECO rounds and the Vt stage all read the slice's Liberty views,
+so every top stage that times now names them in its stamp (commit after
+``b3ecf21``). Placement then ran again on the new views.
+
+First global route: the committed stage
+---------------------------------------
+
+With the committed ``global_route_top.tcl`` (route, slew repair,
+incremental route, timing repair, incremental route):
+
+::
+
+   clock stage                 setup +1.44 ps, hold +8.44 ps
+   global route, wire length   1,000,408 um
+   slew repair                 138 nets, 212 buffers
+   setup repair                -233.0 ps (451 endpoints) to -84.9 ps (22 endpoints)
+   hold repair                 -26.7 ps to +3.8 ps
+   last incremental route      [ERROR GRT-0116] Global routing finished with congestion
+
+The stage stopped; ``top-rebuild`` had passed the same stage on the old
+views at -106.4 ps.
+
+Why the stage loses time
+------------------------
+
+A timing session on the clock-stage database of trial ``top-pins-centre``
+(the trial's resistance-aware route) read timing after each step of the
+stage:
+
+::
+
+   after the first global route             setup  -42.1 ps, TNS  -581.1 ps, hold  +6.1 ps
+   after the slew repair, routes kept       setup  -42.1 ps, TNS  -432.4 ps, hold  -0.3 ps
+   same, placement parasitics               setup  -38.2 ps, TNS  -118.5 ps, hold -34.7 ps
+   after legalisation and incremental route setup -397.1 ps, TNS -30381.6 ps, hold -123.8 ps
+
+On the incremental route one single-fanout net of the worst path carried
+38.2 fF with an 818 ps slew, and a clock leaf's first buffer took 164 ps:
+the repaired nets came back on long detours. The stage's setup repair then
+spent its effort recovering what the incremental route lost.
+
+The second global-route stage
+-----------------------------
+
+``global_route_top.tcl`` now routes every net again in full after each
+repair and its legalisation, with the worst 10% of nets routed first on the
+layers of least resistance (``-critical_nets_percentage 10
+-resistance_aware``). Run ``top-skew-grt2`` took the clock-stage database
+of ``top-skew`` through it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's estimates)
+     - top-skew (committed stage)
+     - top-skew-grt2 (full routes)
+   * - first route, wire length
+     - 1,000,408 um
+     - 952,837 um
+   * - slew repair
+     - 138 nets, 212 buffers
+     - 81 nets, 121 buffers
+   * - setup at the start of the setup repair
+     - -233.0 ps, 451 endpoints
+     - -25.3 ps, 62 endpoints
+   * - setup repair
+     - to -84.9 ps (22 endpoints)
+     - to +20.3 ps (its 20 ps margin), 116 cells resized, 5 buffers
+   * - hold repair
+     - -26.7 to +3.8 ps
+     - +1.9 to +10.0 ps, 72 buffers
+   * - last route
+     - GRT-0116 (congestion)
+     - 959,670 um, no overflow (9.5% of resources used)
+   * - end of the stage
+     - stopped
+     - setup -26.6 ps (TNS -0.38 ns), hold +7.1 ps, about 100 pins over
+       the slew limit (worst 0.578 ns at ``_22673_/B``)
+
+The stage took 72 minutes on 4 threads (three full routes). The last route
+moved the repaired nets again, so the stage ends 47 ps under the repair's
+own figure; the ECO rounds on the routed database repair setup, hold and
+slew once more. ``top-rebuild`` ended the same stage at -106.4 ps with 137
+slew pins. Decision: the stage is in the flow, and ``top-skew`` goes on to
+detailed route.
+
+Trial with the ports at the centre on this slice
+------------------------------------------------
+
+Run ``top-pins-centre-b`` (a driver script over the trial's worktree; the
+patch ``runs/trials/top_pins_centre.patch`` with ``cts(route_allowance)``
+at 0) took the top from its floorplan on the views of ``slice-skew``
+through the committed stage's first route: 1,094,499 um of wire, 199 slew
+repairs, and setup -527.5 ps (896 endpoints) at the start of the setup
+repair, after the incremental route. It was stopped there, since the
+incremental route's loss hides what the port change is worth; it has not
+been run with full routes.

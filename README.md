@@ -157,6 +157,15 @@ rounds by `make top-gds top-picture`; sign-off run
   `make top-gds` now does, since every top stage that times reads the
   slice's views (the stamps of placement, repair and the ECO rounds did
   not name them before).
+- Rebuild on the slice of `slice-skew` (record "Top: rebuild on the slice
+  of slice-skew, and full routes in its global-route stage"): with the
+  committed global-route stage it stopped with GRT-0116 on its last
+  incremental route (run `top-skew`, setup -84.9 ps after repair). The
+  stage now routes every net again in full, resistance-aware, after each
+  repair: run `top-skew-grt2` ends it at setup -26.6 ps (TNS -0.38 ns),
+  hold +7.1 ps, no overflow and about 100 pins over the slew limit, against
+  -106.4 ps and 137 pins for `top-rebuild`. Detailed route, the ECO rounds,
+  GDS and sign-off of this top have not run to their end.
 - Passed on this top, open or failed on `top-margin-signoff`: hold at every
   corner, clock slew at TT (the ring node's leaves now stand at their
   registers), IR drop 1.80% (VDD) and 1.74% (VSS) against 3.61% and 3.52%
@@ -224,7 +233,7 @@ Plan and flow:
   and 109 are equivalent under the clock parity of the spare banks and
   the response merge, and 15 changes only the order of fill commands.
   98 and 104 are not reached by any case yet.
-- The top's global-route stage (`global_route_top.tcl`) repeats the
-  slice's, except that its setup repair keeps buffers; the two become one
-  script when the slice is next built, since any change to the slice's
-  stage rebuilds the slice from global route.
+- The top's global-route stage (`global_route_top.tcl`) routes in full
+  after each repair, the slice's (`global_route.tcl`) incrementally; the
+  slice keeps its stage until it is next built from global route, since a
+  change to it rebuilds the slice from there.
