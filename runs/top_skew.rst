@@ -96,7 +96,10 @@ moved the repaired nets again, so the stage ends 47 ps under the repair's
 own figure; the ECO rounds on the routed database repair setup, hold and
 slew once more. ``top-rebuild`` ended the same stage at -106.4 ps with 137
 slew pins. Decision: the stage is in the flow, and ``top-skew`` goes on to
-detailed route.
+detailed route. That route (8 threads) was started and stopped by hand
+after 50 minutes, in its second optimisation pass with about 4,000
+violations (4,023 after the first pass), so this top has no routed,
+ECO, GDS or sign-off figures yet.
 
 Trial with the ports at the centre on this slice
 ------------------------------------------------

@@ -164,8 +164,9 @@ rounds by `make top-gds top-picture`; sign-off run
   stage now routes every net again in full, resistance-aware, after each
   repair: run `top-skew-grt2` ends it at setup -26.6 ps (TNS -0.38 ns),
   hold +7.1 ps, no overflow and about 100 pins over the slew limit, against
-  -106.4 ps and 137 pins for `top-rebuild`. Detailed route, the ECO rounds,
-  GDS and sign-off of this top have not run to their end.
+  -106.4 ps and 137 pins for `top-rebuild`. Its detailed route was stopped
+  in its second pass (about 4,000 violations); the ECO rounds, GDS and
+  sign-off of this top have not run.
 - Passed on this top, open or failed on `top-margin-signoff`: hold at every
   corner, clock slew at TT (the ring node's leaves now stand at their
   registers), IR drop 1.80% (VDD) and 1.74% (VSS) against 3.61% and 3.52%
