@@ -9,11 +9,13 @@ FLOW_ROUTE_THREADS ?= 8
 # leaves both out.
 FLOW_ECO ?= 1
 FLOW_ECO_SCRIPTS = flow/scripts/extract.tcl flow/scripts/routed.tcl flow/scripts/eco_round.tcl
-# FLOW_TOP_ECO counts the top's rounds: two by default. After the first
+# FLOW_TOP_ECO counts the top's rounds: one by default. After the first
 # round of run top-margin, setup read -62.8 ps and 34 pins were over the
-# slew limit; the second round's margins are the top's own
-# (settings/ska_top_eco2.tcl).
-FLOW_TOP_ECO ?= 2
+# slew limit, and a second round with the top's own margins
+# (settings/ska_top_eco2.tcl) took top-rebuild from -83.7 to -73.0 ps. On
+# the slice of slice-skew (run top-skew) the second round took setup from
+# -90.8 to -184.0 ps and widened the slew misses, so it is left out.
+FLOW_TOP_ECO ?= 1
 flow_eco_last = $(if $(filter 2,$(1)),5_3_eco2,$(if $(filter 1,$(1)),5_3_eco,5_2_route))
 FLOW_ECO_LAST = $(call flow_eco_last,$(FLOW_ECO))
 FLOW_TOP_ECO_LAST = $(call flow_eco_last,$(FLOW_TOP_ECO))

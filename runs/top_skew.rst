@@ -98,8 +98,8 @@ slew once more. ``top-rebuild`` ended the same stage at -106.4 ps with 137
 slew pins. Decision: the stage is in the flow, and ``top-skew`` goes on to
 detailed route. That route (8 threads) was started and stopped by hand
 after 50 minutes, in its second optimisation pass with about 4,000
-violations (4,023 after the first pass), so this top has no routed,
-ECO, GDS or sign-off figures yet.
+violations (4,023 after the first pass). The next session ran it again
+to its end (below).
 
 Trial with the ports at the centre on this slice
 ------------------------------------------------
@@ -112,3 +112,51 @@ repairs, and setup -527.5 ps (896 endpoints) at the start of the setup
 repair, after the incremental route. It was stopped there, since the
 incremental route's loss hides what the port change is worth; it has not
 been run with full routes.
+
+Detailed route and the ECO rounds
+---------------------------------
+
+``make top-gds top-picture`` then took the same global-route database on
+(8 route threads; flow's extraction at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - detailed route
+     - 17,384 violations after the first pass, 4,023 after the second, 0 at
+       the end; 883,815 um, 468,260 vias; 67 minutes, 21.3 GB at peak
+   * - routed, before the first ECO round
+     - setup -112.9 ps, TNS -3.98 ns; hold -9.6 ps; 163 nets over the
+       slew limit (worst 561 ps at ``_22673_/B``)
+   * - first ECO round, repair
+     - 165 slew buffers, 64 cells resized, 75 hold buffers; 421 cells new,
+       resized or moved and 6,328 nets routed again (28,224 violations
+       after the first pass, 0 at the end)
+   * - after the first round
+     - setup -90.8 ps on 88 endpoints, TNS -2.59 ns; hold +0.9 ps; pins
+       still over the slew limit (worst 376 ps at ``_22525_/A``)
+   * - second ECO round, repair
+     - 421 slew buffers in 428 nets, 157 cells resized, 27 hold buffers;
+       622 cells new, resized or moved and 8,983 nets routed again
+   * - after the second round
+     - setup -184.0 ps on 91 endpoints, TNS -4.38 ns; hold +6.1 ps; worst
+       slew 478 ps
+   * - Vt stage on either round
+     - no cell moved (no slack to spend)
+
+After the first round the worst paths leave slice 3's ``req_ready`` (441 ps
+from the clock in the slice's view) and cross to the copy and scrub
+sequencers through three repair buffers; the last, a BUFx2, drives 39.9 fF
+at a 231 ps slew. Next come the DRAM port's fill data into slice 0 and the
+front end's queue 3 into slice 3, as in ``top-rebuild``.
+
+The second round made things worse. Its worst path, from the copy
+sequencer's ``bank_slice[0]`` to spare bank 0's write data, now runs
+through the round's own slew buffers (``wire21507`` drives 55 fF), and the
+NAND2 behind them sees a 478 ps input slew once routed. The round repairs
+slew on placement estimates of the nets it touches, and the full re-route
+of 8,983 nets then put them on other tracks. So the flow now stops after
+one round at the top (``FLOW_TOP_ECO ?= 1``). The top was taken to GDS
+from the first round's database (run ``top-skew-eco1``).
