@@ -488,6 +488,72 @@ before the tree is from the placer's routability estimate.
      - not routed
      - not recorded
      - not recorded
+   * - top-skew-route
+     - top
+     - top-skew-grt2's global-route database through detailed route
+       (8 threads, 67 minutes) and the first ECO round
+     - -90.8 (flow's extraction after the round; -112.9 before it)
+     - -2.59
+     - +0.9 ps
+     - 0
+     - 0 (router)
+     - 30,068 after the round
+     - not recorded
+   * - top-skew
+     - top
+     - top-skew-route with the second ECO round (the flow's default then),
+       Vt stage, GDS: worse than one round, so not signed off
+     - -184.0 (flow's extraction)
+     - -4.38
+     - +6.1 ps
+     - 0
+     - 0 (router)
+     - 30,535
+     - not recorded
+   * - top-skew-eco1
+     - top
+     - top-skew-route's first ECO round, Vt stage (no cell moved), GDS
+       (``FLOW_TOP_ECO`` 1, now the default)
+     - -90.8 (flow's extraction)
+     - -2.59
+     - +0.9 ps
+     - 0
+     - 0 (router)
+     - 30,068
+     - not recorded
+   * - top-skew-eco1-signoff
+     - top
+     - full sign-off run on top-skew-eco1 (54 minutes, 8 jobs): SIGNOFF
+       FAIL on hold (no pending row then), 27 checks pass
+     - -90.7
+     - -2.59
+     - -9.2 ps (FF)
+     - 0
+     - 0 (sign-off deck)
+     - 30,087
+     - 3,810
+   * - top-skew-eco1-pending
+     - top
+     - ``signoff run --only slack,electrical`` on top-skew-eco1 with the
+       pending rows written after top-skew-eco1-signoff: both read open
+     - -90.7
+     - -2.59
+     - -9.2 ps (FF)
+     - not run
+     - not run
+     - 30,087
+     - 3,810
+   * - top-skew-eco1-flat
+     - both
+     - ``make check-flat-timing CHECKS_VIEWS=final`` on top-skew-eco1 and
+       slice-skew: core_clk skew 83.7 ps, insertion 546.6 ps at SS
+     - -116.5 (flat, into slice 0)
+     - not recorded
+     - -12.0 ps (SS), -7.8 ps (FF)
+     - not run
+     - not run
+     - not recorded
+     - not recorded
 
 Records, in this folder:
 

@@ -160,3 +160,44 @@ slew on placement estimates of the nets it touches, and the full re-route
 of 8,983 nets then put them on other tracks. So the flow now stops after
 one round at the top (``FLOW_TOP_ECO ?= 1``). The top was taken to GDS
 from the first round's database (run ``top-skew-eco1``).
+
+Sign-off of top-skew-eco1
+-------------------------
+
+``signoff run signoff/ska_top.toml -j 8 --record`` (run
+``top-skew-eco1-signoff``, 54 minutes; excerpt
+``excerpts/top_signoff_skew_eco1.txt``) reads SIGNOFF FAIL: 27 checks
+pass, electrical is open on its row and slack fails.
+
+- Setup at SS -90.7 ps, 88 endpoints, TNS -2.59 ns (as the flow's
+  extraction read); TT +149.4 ps, FF +198.2 ps.
+- Hold -9.2 ps at FF (17 endpoints) and -0.15 fs at TT (1 endpoint), both
+  modes, from input ports into their port registers. The worst,
+  ``dram_fill_data[123]`` into ``u_dram_port.fill_data[123]``, is clocked
+  at 370.1 ps at FF; the input delay counts from a reference register at
+  316.6 ps, and the input path (its hold buffer and input buffer) takes
+  56 ps. The flow's hold repair, with one extraction for both corners, read
+  +0.9 ps after the round. The hold rows were added to ``signoff/pending``
+  after the run had started, so slack fails there; with the rows, ``signoff
+  run --only slack,electrical`` (run ``top-skew-eco1-pending``) reads both
+  open.
+- 19 pins over the slew limit at SS and 11 at TT and FF (worst 0.375 ns).
+- Passed, where ``top-rebuild-eco2-signoff`` was open: port skew (27.4 ps
+  against 57.3), levels (the top now holds the slice of ``slice-skew``).
+  Also passed: clock slew (30.6 ps), IR drop 1.80%, DRC (416 of 2,080
+  windows, as the deck samples), LVS, equiv, gatesim, mutants.
+
+Flat timing (run ``top-skew-eco1-flat``, ``make check-flat-timing
+CHECKS_VIEWS=final`` on the parasitics of this run and of
+``slice-skew-signoff``): setup -116.5 ps at SS into slice 0 (slice 3
+-116.0 ps, slice 2 -61.0 ps), hold -12.0 ps (func, SS), -7.8 ps (func, FF),
+-11.5 ps (shift, SS) and -5.9 ps (shift, FF) in the top's own paths;
+core_clk skew 83.7 ps and insertion delay 546.6 ps at SS, both now within
+their limits (100 and 595 ps; 122.0 and 673.4 ps on ``top-rebuild``). The
+check does not print its worst hold path, and why insertion fell has not
+been traced. The scan shift simulation (every chain, both levels) and the
+four-state reset simulation pass on this netlist.
+
+Next: a hold ECO on the routed database for the port inputs (a delay
+buffer on each of the 17 nets, with a margin for flat timing's 12 ps), and
+setup on the paths that cross the row of slices.

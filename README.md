@@ -14,16 +14,17 @@ The design is **not signed off** as a whole. The slice is signed off: run
 `slice-skew` (the databases of `slice-margin` with the useful-skew stage,
 record "Slice: useful skew by the flavour of clock cells") reads SIGNOFF
 PASS in run `slice-skew-signoff`, 27 checks passing, with a setup margin of
-0.054 ps at SS. The top that was signed off, `top-rebuild` (record "Top:
-rebuild with M8 at 6 um, the leaf split fixed and a route margin", with the
-flow's two ECO rounds), holds the slice of `slice-margin`, whose abstract
-is the same but whose timing views and GDS are not. It is SIGNOFF OPEN in
-run `top-rebuild-eco2-signoff`: 25 checks pass, none fails, and four are
-open on their pending rows (see Open items): setup misses by 73.0 ps, 10
-pins are over the slew limit, port skew is 57.3 ps against 50, and levels
-reads the slice it holds. Hold, clock slew, IR drop (1.80%), equiv, rtl,
-LVS, structure and DRC pass. The top has not yet been built again on the
-slice of `slice-skew`. Flat timing across both levels is in Open items.
+0.054 ps at SS. The top, `top-skew-eco1` (built on the slice of
+`slice-skew` with the flow's one ECO round; records "Top: rebuild on the
+slice of slice-skew, and full routes in its global-route stage"), reads
+SIGNOFF FAIL in run `top-skew-eco1-signoff`: 27 checks pass, among them
+levels (it holds the signed-off slice), clocks (port skew 27.4 ps), IR
+drop (1.80%), equiv, LVS, structure and DRC. Setup misses by 90.7 ps at SS
+and 19 pins are over the slew limit, both on their pending rows; hold
+misses by 9.2 ps at FF and 0.15 fs at TT on port inputs, which had no
+pending row when the run started and so fail it. The rows are now on
+`signoff/pending`, and `signoff run --only slack,electrical` reads them as
+open (see Open items). Flat timing across both levels is in Open items.
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
 plan (RTL freeze), with the one change since (the IFT's assertions armed
@@ -43,20 +44,20 @@ runs named. The slice that the top build `top-margin` holds is that of run
 | slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
 | slice setup and hold slack, routed, sign-off extraction | at least 0 | setup +0.054 ps at SS, hold +5.8 ps (FF); before the useful-skew stage setup -17.8 ps (67 endpoints, TNS -0.38 ns) | `slice-skew-signoff`; `slice-margin-signoff` |
 | top setup slack at placement (slices by their placed views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
-| top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | after two ECO rounds: setup -73.0 ps at SS (61 endpoints, TNS -1.04 ns), hold +8.5 ps; after one round -83.7 ps (TNS -5.15 ns) and +6.7 ps | `top-rebuild-eco2-signoff`; `top-rebuild-signoff` |
+| top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | setup -90.7 ps at SS (88 endpoints, TNS -2.59 ns), hold -9.2 ps at FF (17 endpoints) and -0.15 fs at TT; on the slice of `slice-margin` with two ECO rounds setup -73.0 ps and hold +8.5 ps | `top-skew-eco1-signoff`; `top-rebuild-eco2-signoff` |
 | slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,763 synthesised, 35,209 routed | `slice-margin-signoff`, `slice-margin` |
-| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,675 synthesised, 30,931 routed | `top-rebuild` |
-| cells, both levels (plan about 111,000) | | 171,767: 4 x 35,209 in the slices the top holds and 30,931 in the top | `slice-margin`, `top-rebuild` |
-| SLVT share per level | at most 28% | slice 27.0% (27.02% after the useful-skew stage, `slice-skew`), top 21.1% | `slice-margin`, `top-rebuild` (`make check-flat-timing`) |
-| core_clk skew across both levels | 100 ps | 122.0 ps at SS, 87.1 ps at FF (`top-margin`: 112.2 ps at SS) | `top-rebuild` (`make check-flat-timing`) |
-| core_clk insertion delay | 595 ps | 673.4 ps at SS, flat (`top-margin`: 660.5 ps) | `top-rebuild` (`make check-flat-timing`) |
-| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.38% (VSS) (`slice-skew-signoff`, as in `slice-margin-signoff`), top 1.80% (VDD) and 1.74% (VSS) (`top-rebuild-eco2-signoff`, as in `top-rebuild-signoff`; 3.61% and 3.52% in `top-margin-signoff`) | |
+| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,675 synthesised, 30,087 placed at sign-off | `top-skew-eco1-signoff` |
+| cells, both levels (plan about 111,000) | | 170,923: 4 x 35,209 in the slices the top holds and 30,087 in the top | `slice-skew-signoff`, `top-skew-eco1-signoff` |
+| SLVT share per level | at most 28% | slice 27.0% (27.02% after the useful-skew stage, `slice-skew`), top 19.5% | `slice-margin`, `top-skew-eco1` (the Vt stage's count) |
+| core_clk skew across both levels | 100 ps | 83.7 ps at SS, 72.3 ps at FF (`top-rebuild`: 122.0 ps at SS) | `top-skew-eco1` (`make check-flat-timing`) |
+| core_clk insertion delay | 595 ps | 546.6 ps at SS, flat (`top-rebuild`: 673.4 ps) | `top-skew-eco1` (`make check-flat-timing`) |
+| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.38% (VSS) (`slice-skew-signoff`, as in `slice-margin-signoff`), top 1.80% (`top-skew-eco1-signoff`; 1.80% (VDD) and 1.74% (VSS) in `top-rebuild-eco2-signoff`, 3.61% and 3.52% in `top-margin-signoff`) | |
 | slice power on the workload | | 43.0 mW at TT | `slice-skew-signoff` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
-| flat timing, four contexts | no negative slack | setup -137.4 ps (func, SS, into slice 0), hold -8.6 ps (func, FF) and -9.7 ps (shift, FF) | `top-rebuild` (`make check-flat-timing`) |
+| flat timing, four contexts | no negative slack | setup -116.5 ps (func, SS, into slice 0), hold -12.0 ps (func, SS), -7.8 ps (func, FF), -11.5 ps (shift, SS), -5.9 ps (shift, FF) | `top-skew-eco1` (`make check-flat-timing`) |
 | mutants caught, all modules and control | 85% and 70% | slice 90.0% and 90.0% (`slice-margin-signoff`), top 93.3% and 85.0% (`top-margin-signoff`, `top-rebuild-signoff`) | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
-| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-margin-signoff`, `top-rebuild-eco2-signoff` |
+| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-margin-signoff`, `top-skew-eco1-signoff` |
 
 ## Requirements
 
@@ -84,7 +85,7 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models at their sizes (about 4 minutes) |
 | `make slice-place`, `make top-place` | synthesis through detailed placement of a level |
-| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, ECO rounds on the routed database (setup, hold and slew repair, incremental route; `FLOW_ECO` counts them: 1 by default, 2 adds a round that also splits slow clock leaves, 0 leaves both out; `FLOW_TOP_ECO` sets the top's count, 2 by default, with the top's own margins for the second round), Vt recovery, fill and GDS |
+| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, ECO rounds on the routed database (setup, hold and slew repair, incremental route; `FLOW_ECO` counts them: 1 by default, 2 adds a round that also splits slow clock leaves, 0 leaves both out; `FLOW_TOP_ECO` sets the top's count, 1 by default; 2 adds a second round with the top's own margins), Vt recovery, fill and GDS |
 | `make slice-picture`, `make top-picture` | a picture of the level's GDS (`runs/ska_slice_routed.png` is one) |
 | `make slice-abstract` | the slice's LEF and Liberty (SS, TT, FF) for the top, from the routed slice |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the project's checks on the routed netlists |
@@ -137,40 +138,38 @@ is pending, but:
   route violations, -19.6 ps; record "Slice: second ECO round with split
   clock leaves").
 
-Top (`top-rebuild`: built on the slice of `slice-margin` with the flow of
-commits `4c0ad96` and `764ba75`, taken to GDS with the flow's two ECO
-rounds by `make top-gds top-picture`; sign-off run
-`top-rebuild-eco2-signoff`, 8 jobs, recorded in `runs/signoff.csv`; record
-"Top: rebuild with M8 at 6 um, the leaf split fixed and a route margin"):
+Top (`top-skew-eco1`: built on the slice of `slice-skew` by `make top-gds
+top-picture` with one ECO round; sign-off run `top-skew-eco1-signoff`,
+54 minutes on 8 jobs, recorded in `runs/signoff.csv`; record "Top: rebuild
+on the slice of slice-skew, and full routes in its global-route stage"):
 
-- Setup -73.0 ps at SS (61 endpoints, TNS -1.04 ns), the front end's
-  queue 3 read slot to slice 3's request line. After the first round alone
-  (run `top-rebuild-signoff`, `FLOW_TOP_ECO=1`) it was -83.7 ps (TNS
-  -5.15 ns), slice 0's memory command line to the DRAM port. Both cross the
-  row of slices, from ports at one end of the north edge to the slice at
-  the other. 10 pins are over the slew limit (38 after one round).
-- Port skew 57.3 ps at SS (limit 50; 9 of 364 port registers over, the
-  DRAM port's fill data registers early; 62.0 ps after one round).
-- levels: the top holds the slice of `slice-margin`, whose own run reads
-  SIGNOFF OPEN. The slice now signed off (`slice-skew`) has the same
-  abstract; the top is being built again on its views and GDS, which
-  `make top-gds` now does, since every top stage that times reads the
-  slice's views (the stamps of placement, repair and the ECO rounds did
-  not name them before).
-- Rebuild on the slice of `slice-skew` (record "Top: rebuild on the slice
-  of slice-skew, and full routes in its global-route stage"): with the
-  committed global-route stage it stopped with GRT-0116 on its last
-  incremental route (run `top-skew`, setup -84.9 ps after repair). The
-  stage now routes every net again in full, resistance-aware, after each
-  repair: run `top-skew-grt2` ends it at setup -26.6 ps (TNS -0.38 ns),
-  hold +7.1 ps, no overflow and about 100 pins over the slew limit, against
-  -106.4 ps and 137 pins for `top-rebuild`. Its detailed route was stopped
-  in its second pass (about 4,000 violations); the ECO rounds, GDS and
-  sign-off of this top have not run.
-- Passed on this top, open or failed on `top-margin-signoff`: hold at every
-  corner, clock slew at TT (the ring node's leaves now stand at their
-  registers), IR drop 1.80% (VDD) and 1.74% (VSS) against 3.61% and 3.52%
-  (M8 at a 6 um pitch), structure (port-named nets renamed at the finish).
+- Setup -90.7 ps at SS (88 endpoints, TNS -2.59 ns): slice 3's
+  `req_ready` (441 ps after the slice's clock pin in its view) through
+  three repair buffers to the copy and scrub sequencers; next the DRAM
+  port's fill data into slice 0 and the front end's queue 3 into slice 3.
+  Setup at TT and FF passes (+149.4 and +198.2 ps).
+- Hold -9.2 ps at FF (17 endpoints) and -0.15 fs at TT (1 endpoint), in
+  both modes: input ports into their port registers (`dram_fill_data[123]`
+  into `u_dram_port.fill_data[123]`), clocked 53 ps after the reference
+  register of the input delay, with 56 ps of input path. The flow's hold
+  repair, on one extraction for both corners, read +0.9 ps. No hold ECO on
+  the routed database has been run.
+- 19 pins over the slew limit at SS, 11 at TT and FF (worst 0.375 ns).
+- The run `top-skew-eco1-signoff` itself reads SIGNOFF FAIL, since the
+  hold rows were written after it started; `signoff run --only
+  slack,electrical` with the rows reads them open (run
+  `top-skew-eco1-pending`).
+- The second ECO round (run `top-skew`, the flow's default until now) took
+  setup from -90.8 to -184.0 ps by the flow's extraction through its own
+  slew buffers, so the flow now stops after one round at the top.
+- Passed on this top: levels, clocks (port skew 27.4 ps, clock slew
+  30.6 ps), IR drop 1.80%, DRC, LVS, equiv, structure, gatesim, mutants
+  (93.3% and 85.0%), power (196.5 mW at TT, of which 183.7 mW in the SRAM
+  macros by their stated figure).
+- The build before it, `top-rebuild` on the slice of `slice-margin`, read
+  SIGNOFF OPEN in `top-rebuild-eco2-signoff` with setup -73.0 ps, 10 slew
+  pins, port skew 57.3 ps and levels open (record "Top: rebuild with M8 at
+  6 um, the leaf split fixed and a route margin").
 - `top-margin` (one build earlier) and its sign-off `top-margin-signoff`
   are in the record "Top: build on the slice of slice-margin".
 - `make signoff` has not run from a clean checkout to its end. On an
@@ -184,6 +183,17 @@ rounds by `make top-gds top-picture`; sign-off run
   about 22 GB; beside a sign-off run on the 47 GB machine the kernel
   stopped one for want of memory (record "Top: build on the slice of
   slice-margin").
+- Flat timing on `top-skew-eco1` (`make check-flat-timing
+  CHECKS_VIEWS=final`, routed netlists and the parasitics of
+  `top-skew-eco1-signoff` and `slice-skew-signoff`, all four slice
+  contexts, both modes, SS and FF): setup -116.5 ps at SS into slice 0
+  (slice 3 -116.0 ps, slice 2 -61.0 ps, slice 1 passes); hold -12.0 ps at
+  SS and -7.8 ps at FF (func), -11.5 ps and -5.9 ps (shift), in the top's
+  own paths (every slice context reads +5.8 ps or more); core_clk skew
+  83.7 ps and insertion delay 546.6 ps at SS, within 100 and 595. Why
+  insertion fell from 673.4 ps (`top-rebuild`) has not been traced. The
+  scan shift simulation and the four-state reset simulation pass on this
+  top's netlist.
 - Flat timing on `top-margin` (`make check-flat-timing`, routed netlists
   and the sign-off's parasitics, all four slice contexts, both modes, SS
   and FF): setup -124.0 ps into slice 3 at SS (slice 0 -83.0 ps), hold
