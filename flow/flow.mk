@@ -9,7 +9,7 @@ FLOW_ROUTE_THREADS ?= 8
 # leaves both out.
 FLOW_ECO ?= 1
 FLOW_ECO_SCRIPTS = flow/scripts/extract.tcl flow/scripts/routed.tcl flow/scripts/eco_round.tcl
-# FLOW_TOP_ECO counts the top's rounds: three by default, three at most. The
+# FLOW_TOP_ECO counts the top's rounds: four by default, four at most. The
 # first round estimates the nets it touches from placement; on the slice of
 # slice-skew it took setup from -112.9 to -90.8 ps (run top-skew). The second
 # and third (eco2.tcl with settings/ska_top_eco2.tcl) estimate them from the
@@ -17,8 +17,8 @@ FLOW_ECO_SCRIPTS = flow/scripts/extract.tcl flow/scripts/routed.tcl flow/scripts
 # own: they took setup to -27.6 ps (run top-eco-grt) and then to -8.9 ps, 4
 # endpoints (run top-eco-grt3). With placement estimates the second round had
 # made setup -184.0 ps (run top-skew).
-FLOW_TOP_ECO ?= 3
-flow_eco_last = $(if $(filter 3,$(1)),5_3_eco3,$(if $(filter 2,$(1)),5_3_eco2,$(if $(filter 1,$(1)),5_3_eco,5_2_route)))
+FLOW_TOP_ECO ?= 4
+flow_eco_last = $(if $(filter 4,$(1)),5_3_eco4,$(if $(filter 3,$(1)),5_3_eco3,$(if $(filter 2,$(1)),5_3_eco2,$(if $(filter 1,$(1)),5_3_eco,5_2_route))))
 FLOW_ECO_LAST = $(call flow_eco_last,$(FLOW_ECO))
 FLOW_TOP_ECO_LAST = $(call flow_eco_last,$(FLOW_TOP_ECO))
 FLOW_SETTINGS ?= flow/settings
@@ -175,6 +175,8 @@ $(eval $(call flow_stage,ska_top,5_3_eco,$(FLOW_TOP)/5_2_route.odb,eco.tcl,const
 $(eval $(call flow_stage,ska_top,5_3_eco2,$(FLOW_TOP)/5_3_eco.odb,eco2.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SETTINGS)/ska_top_eco2.tcl $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
 # The third round repeats the second on its result (top only).
 $(eval $(call flow_stage,ska_top,5_3_eco3,$(FLOW_TOP)/5_3_eco2.odb,eco2.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SETTINGS)/ska_top_eco2.tcl $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports))
+# The fourth widens the setup margin (settings/ska_top_eco4.tcl).
+$(eval $(call flow_stage,ska_top,5_3_eco4,$(FLOW_TOP)/5_3_eco3.odb,eco2.tcl,constraints/ska_top.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SETTINGS)/ska_top_eco2.tcl $(FLOW_SETTINGS)/ska_top_eco4.tcl $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_TOP)/reports ROUND_SETTINGS=$(FLOW_SETTINGS)/ska_top_eco4.tcl))
 $(eval $(call flow_stage,ska_top,5_4_vt,$(FLOW_TOP)/$(FLOW_TOP_ECO_LAST).odb,vt_swap.tcl,constraints/ska_top.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) $(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_top,6_1_final,$(FLOW_TOP)/5_4_vt.odb,finish.tcl,,$(FLOW_TOP_ENV)))
 $(eval $(call flow_gds,ska_top,$(abspath $(FLOW_SLICE)/ska_slice.lef),$(FLOW_SLICE)/ska_slice.gds))

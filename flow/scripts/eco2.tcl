@@ -31,9 +31,18 @@ set round(estimates)    placement
 set round(input_hold)        {}
 set round(input_hold_margin) 0
 # A level may set its own constants in a file beside its settings
-# (<level>_eco2.tcl); round(clock_slew) 0 leaves the clock leaves alone.
-set round_file [file rootname $::env(SETTINGS)]_eco2.tcl
+# (<level>_eco2.tcl); round(clock_slew) 0 leaves the clock leaves alone. A
+# stage may name another file in ROUND_SETTINGS, which must exist.
+if {[info exists ::env(ROUND_SETTINGS)] && $::env(ROUND_SETTINGS) ne ""} {
+  set round_file $::env(ROUND_SETTINGS)
+  if {![file exists $round_file]} {
+    error "eco: round settings $round_file not found"
+  }
+} else {
+  set round_file [file rootname $::env(SETTINGS)]_eco2.tcl
+}
 if {[file exists $round_file]} {
+  puts "eco: round settings $round_file"
   source $round_file
 }
 
