@@ -16,7 +16,9 @@ FLOW_ECO_SCRIPTS = flow/scripts/extract.tcl flow/scripts/routed.tcl flow/scripts
 # incremental global route and give the top's inputs a hold margin of their
 # own: they took setup to -27.6 ps (run top-eco-grt) and then to -8.9 ps, 4
 # endpoints (run top-eco-grt3). With placement estimates the second round had
-# made setup -184.0 ps (run top-skew).
+# made setup -184.0 ps (run top-skew). The fourth keeps their constants with a
+# 50 ps setup margin (settings/ska_top_eco4.tcl): +5.8 ps by the flow's
+# extraction (run top-eco4).
 FLOW_TOP_ECO ?= 4
 flow_eco_last = $(if $(filter 4,$(1)),5_3_eco4,$(if $(filter 3,$(1)),5_3_eco3,$(if $(filter 2,$(1)),5_3_eco2,$(if $(filter 1,$(1)),5_3_eco,5_2_route))))
 FLOW_ECO_LAST = $(call flow_eco_last,$(FLOW_ECO))

@@ -651,6 +651,118 @@ before the tree is from the placer's routability estimate.
      - not run
      - not recorded
      - not recorded
+   * - four-state-731ea89
+     - top
+     - ``make check-four-state`` (RTL of the freeze with its one change):
+       no control output unknown after reset, 401 cycles checked
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - top-eco4
+     - top
+     - a fourth ECO round on the third round's database of top-eco-grt3
+       (``FLOW_TOP_ECO`` 4, now the default; 50 ps setup margin), Vt stage
+       (no cell moved), GDS (record "Top: ECO rounds with global-route
+       estimates")
+     - +5.8 (flow's extraction)
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 (router)
+     - 31,127
+     - not recorded
+   * - top-eco4-signoff
+     - top
+     - full sign-off run on top-eco4 (50 minutes, 8 jobs): SIGNOFF FAIL on
+       the pending setup row with nothing under it, 29 checks pass; the row
+       is removed
+     - +5.8
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 (sign-off deck)
+     - not recorded
+     - 4,007
+   * - top-eco4-flat
+     - both
+     - ``make check-flat-timing CHECKS_VIEWS=final`` on top-eco4 and
+       slice-skew: hold passes in all four sessions; core_clk skew
+       81.0 ps, insertion 550.4 ps at SS
+     - -58.3 (flat, into slice 3)
+     - not recorded
+     - +5.8 ps (FF)
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - top-eco4-scan
+     - both
+     - ``make check-scan-shift`` on copies of both levels' final databases:
+       every chain traced, the shift simulation passes at both levels
+       (10.4 minutes)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - slice-view-slew
+     - slice
+     - the SS view written again for 60 and 120 ps at every data input:
+       setup constraints +16.1 and +26.6 ps on average over the flow's
+       view (record "Slice: its timing view against the slew at its
+       inputs")
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - top-view-budget
+     - top
+     - analysis of top-eco4 with a slice view written for an 80 ps edge:
+       setup -20.1 ps (3 endpoints); 1,033 of 1,348 slice inputs over
+       80 ps
+     - -20.1 (flow's extraction)
+     - -0.030
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - top-view-budget-place
+     - top
+     - trial, not in the flow: the top from its floorplan on slice views
+       written for an 80 ps edge with that edge as each input's limit
+       (``runs/trials/view_budget.patch``; its first form, with hold also
+       at 80 ps, gave a byte-identical placement), detailed placement;
+       against the committed flow's placement of top-eco4 (-87.5 ps, TNS
+       -122.2 ps, 4 ends, 26,945 cells)
+     - -159.9
+     - -0.305
+     - not run
+     - not run
+     - not run
+     - 28,439
+     - 3,984 (with taps)
+   * - top-view-budget-cts
+     - top
+     - the same trial through the clock stage: 1,513 hold buffers, against
+       1,765 and setup +1.4 ps, hold +8.4 ps in the committed flow's clock
+       stage of the top that top-eco4 is built on
+     - -5.3
+     - -0.005
+     - +7.3 ps
+     - not run
+     - not run
+     - not recorded
+     - not recorded
 
 Records, in this folder:
 
@@ -681,3 +793,4 @@ Records, in this folder:
 - Top: rebuild on the slice of slice-skew, and full routes in its global-route stage
 - make signoff from a clean clone, first part
 - Top: ECO rounds with global-route estimates
+- Slice: its timing view against the slew at its inputs

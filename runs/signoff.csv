@@ -16,16 +16,16 @@ ska_slice,timed_endpoints,26580
 ska_slice,wire_length_um,276015
 ska_top,bench_hit_fetches_per_kcycle,1000
 ska_top,bench_hit_latency_cycles,11
-ska_top,cell_area_um2,3999.8
+ska_top,cell_area_um2,4006.93
 ska_top,core_area_um2,194653
 ska_top,die_area_um2,199140
 ska_top,excepted_endpoints,284
 ska_top,exceptions,14
-ska_top,hold_slack_ns,0.007308
+ska_top,hold_slack_ns,0.007054
 ska_top,max_delays_ns,1
 ska_top,period_ns,1
-ska_top,power_mw,196.964
-ska_top,setup_slack_ns,-0.008923
+ska_top,power_mw,197.008
+ska_top,setup_slack_ns,0.005818
 ska_top,synth_cells,23675
 ska_top,timed_endpoints,16968
-ska_top,wire_length_um,889190
+ska_top,wire_length_um,889103

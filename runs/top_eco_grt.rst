@@ -194,3 +194,43 @@ Next: the last four endpoints all run between the front end's queue 3 or
 slice 3's ``req_ready`` and the top's logic; a further round, or placing
 queue 3 nearer slice 3, are the candidates. For flat timing, the slew the
 top drives into the slices' pins.
+
+Fourth round (run top-eco4)
+---------------------------
+
+In the third round the repair brought the worst path to +30.4 ps on the
+global route's estimates and the extraction after it read -8.9 ps; in the
+second round the same gap was 58 ps. The fourth round
+(``settings/ska_top_eco4.tcl``, ``FLOW_TOP_ECO=4``) keeps the second
+round's constants and widens the setup margin to 50 ps, which covers the
+third round's gap of 39 ps. It ran on the third round's database of
+``top-eco-grt3`` with the committed scripts (the fourth round's command of
+the flow, run by hand since the stamps of the second and third rounds are
+stale; see below).
+
+The repair: 16 slew buffers in 24 nets; 225 endpoints under the margin,
+brought to +50.0 ps on the estimates by 188 resized cells (140 of them a Vt
+swap, 48 larger), 7 buffers and 12 pin swaps; 3 hold buffers (208 cells
+new, resized or moved). 3,578 nets routed again, 22,004 violations after
+the first pass and 0 after the eighth; 66 minutes on 8 routing threads,
+26.0 GB at its peak.
+
+By the flow's extraction: setup +5.8 ps at SS (``u_slice3/req_line[11]``),
+TNS 0, hold +7.1 ps over SS and FF, no pin over the slew limit. The Vt
+stage moved no cell (31,127 cells, SLVT 19.9%).
+
+The first full sign-off of it (``signoff run signoff/ska_top.toml -j 8``,
+50 minutes) read SIGNOFF FAIL with 29 checks passing: slack failed only on
+the pending setup row, under which nothing failed (setup +5.818 ps, hold
++7.054 ps). The row is removed.
+
+Flat timing on it (run ``top-eco4-flat``, ``make check-flat-timing
+CHECKS_VIEWS=final`` on that sign-off's files, 4.5 minutes at -j4): setup
+at SS -58.3 ps into slice 3 (the front end's queue 3 into
+``u_slice3/u_op_arbiter.pin_line[11]``), -33.3 ps into slice 0 and
+-24.3 ps into slice 2; slice 1 +14.6 ps. Hold passes in all four sessions
+(func SS +13.1 ps, func FF +5.8 ps, shift SS +13.1 ps, shift FF +5.8 ps).
+core_clk skew 81.0 ps and insertion delay 550.4 ps at SS. Why the slices'
+inputs read worse flat is in the record "Slice: its timing view against
+the slew at its inputs".
+

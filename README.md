@@ -10,20 +10,19 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 
 ![ska_top after placement: four slices in a row, the spare banks at the centre of the north strip](runs/ska_top_placed.png)
 
-The design is **not signed off** as a whole. The slice is signed off: run
-`slice-skew` (the databases of `slice-margin` with the useful-skew stage,
-record "Slice: useful skew by the flavour of clock cells") reads SIGNOFF
-PASS in run `slice-skew-signoff`, 27 checks passing, with a setup margin of
-0.054 ps at SS. The top, `top-eco-grt3` (built on the slice of `slice-skew`
-with the flow's three ECO rounds; record "Top: ECO rounds with global-route
-estimates"), reads SIGNOFF FAIL in run `top-eco-grt3-signoff`: 27 checks
-pass, among them levels, clocks (port skew 31.7 ps), IR drop (1.80%),
-equiv, LVS, structure and DRC; hold passes (+7.3 ps) and no pin is over
-the slew limit. Setup misses by 8.9 ps at SS on 4 endpoints, on
-its pending row. The run fails on the pending slew row, under which
-nothing failed any more; with the row removed, `signoff run --only
-slack,electrical` reads electrical PASS and slack OPEN (run
-`top-eco-grt3-pending`). Flat timing across both levels is in Open items.
+Both levels are signed off by `signoff`. The slice: run `slice-skew` (the
+databases of `slice-margin` with the useful-skew stage, record "Slice:
+useful skew by the flavour of clock cells") reads SIGNOFF PASS in run
+`slice-skew-signoff`, 27 checks passing, with a setup margin of 0.054 ps
+at SS. The top: `top-eco4` (built on the slice of `slice-skew` with the
+flow's four ECO rounds; record "Top: ECO rounds with global-route
+estimates") reads SIGNOFF PASS in run `top-eco4-signoff2`, 29 checks
+passing: setup +5.8 ps at SS, hold +7.1 ps, port skew 31.1 ps, IR drop
+1.80%, DRC, LVS, equiv and levels among them. The top's sign-off times the
+slices through their timing views; flat timing across both levels still
+misses setup by 58.3 ps into slice 3, since the views hold each input's
+setup constraint for an ideal edge (Open items, and the record "Slice: its
+timing view against the slew at its inputs").
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
 plan (RTL freeze), with the one change since (the IFT's assertions armed
@@ -43,20 +42,20 @@ runs named. The slice that the top build `top-margin` holds is that of run
 | slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
 | slice setup and hold slack, routed, sign-off extraction | at least 0 | setup +0.054 ps at SS, hold +5.8 ps (FF); before the useful-skew stage setup -17.8 ps (67 endpoints, TNS -0.38 ns) | `slice-skew-signoff`; `slice-margin-signoff` |
 | top setup slack at placement (slices by their placed views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
-| top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | setup -8.9 ps at SS (4 endpoints, TNS -0.019 ns), hold +7.3 ps; after the first ECO round alone setup -90.7 ps and hold -9.2 ps (FF), after the second -27.6 ps and +2.8 ps | `top-eco-grt3-signoff`; `top-skew-eco1-signoff`, `top-eco-grt-signoff` |
+| top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | setup +5.8 ps at SS (TT +166.3, FF +204.4 ps), hold +7.1 ps (FF); after the first ECO round alone setup -90.7 ps and hold -9.2 ps (FF), after the second -27.6 ps, after the third -8.9 ps | `top-eco4-signoff2`; `top-skew-eco1-signoff`, `top-eco-grt-signoff`, `top-eco-grt3-signoff` |
 | slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,763 synthesised, 35,209 routed | `slice-margin-signoff`, `slice-margin` |
-| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,675 synthesised, 31,092 routed (the Vt stage's count) | `top-eco-grt3-signoff`, `top-eco-grt3` |
-| cells, both levels (plan about 111,000) | | 171,928: 4 x 35,209 in the slices the top holds and 31,092 in the top | `slice-skew-signoff`, `top-eco-grt3` |
-| SLVT share per level | at most 28% | slice 27.0% (27.02% after the useful-skew stage, `slice-skew`), top 19.6% | `slice-margin`, `top-eco-grt3` (the Vt stage's count) |
-| core_clk skew across both levels | 100 ps | 81.4 ps at SS, 66.6 ps at FF (`top-rebuild`: 122.0 ps at SS) | `top-eco-grt3` (`make check-flat-timing`) |
-| core_clk insertion delay | 595 ps | 550.6 ps at SS, flat (`top-rebuild`: 673.4 ps) | `top-eco-grt3` (`make check-flat-timing`) |
-| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.38% (VSS) (`slice-skew-signoff`, as in `slice-margin-signoff`), top 1.80% (`top-eco-grt3-signoff`, as in `top-skew-eco1-signoff`; 1.80% (VDD) and 1.74% (VSS) in `top-rebuild-eco2-signoff`, 3.61% and 3.52% in `top-margin-signoff`) | |
+| top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,675 synthesised, 31,127 routed (the Vt stage's count) | `top-eco4-signoff2`, `top-eco4` |
+| cells, both levels (plan about 111,000) | | 171,963: 4 x 35,209 in the slices the top holds and 31,127 in the top | `slice-skew-signoff`, `top-eco4` |
+| SLVT share per level | at most 28% | slice 27.0% (27.02% after the useful-skew stage, `slice-skew`), top 19.9% (20.0% by the flat check's count) | `slice-margin`, `top-eco4` (the Vt stage's count) |
+| core_clk skew across both levels | 100 ps | 81.0 ps at SS, 66.2 ps at FF (`top-rebuild`: 122.0 ps at SS) | `top-eco4-flat` (`make check-flat-timing`) |
+| core_clk insertion delay | 595 ps | 550.4 ps at SS, flat (`top-rebuild`: 673.4 ps) | `top-eco4-flat` (`make check-flat-timing`) |
+| static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.38% (VSS) (`slice-skew-signoff`, as in `slice-margin-signoff`), top 1.80% (VDD) and 1.74% (VSS) (`top-eco4-signoff2`, as in `top-eco-grt3-signoff`; 1.80% (VDD) and 1.74% (VSS) in `top-rebuild-eco2-signoff`, 3.61% and 3.52% in `top-margin-signoff`) | |
 | slice power on the workload | | 43.0 mW at TT | `slice-skew-signoff` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
-| flat timing, four contexts | no negative slack | setup -67.8 ps (func, SS, into slice 3; slice 0 -34.4 ps, slice 2 -33.1 ps); hold passes in all four sessions (+5.8 ps at FF) | `top-eco-grt3` (`make check-flat-timing`) |
+| flat timing, four contexts | no negative slack | setup -58.3 ps (func, SS, into slice 3; slice 0 -33.3 ps, slice 2 -24.3 ps); hold passes in all four sessions (+5.8 ps at FF) | `top-eco4-flat` (`make check-flat-timing`) |
 | mutants caught, all modules and control | 85% and 70% | slice 90.0% and 90.0% (`slice-margin-signoff`), top 93.3% and 85.0% (`top-margin-signoff`, `top-rebuild-signoff`) | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
-| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-margin-signoff`, `top-eco-grt3-signoff` |
+| bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-margin-signoff`, `top-eco4-signoff2` |
 
 ## Requirements
 
@@ -84,7 +83,7 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models at their sizes (about 4 minutes) |
 | `make slice-place`, `make top-place` | synthesis through detailed placement of a level |
-| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, ECO rounds on the routed database (setup, hold and slew repair, incremental route; `FLOW_ECO` counts them: 1 by default, 2 adds a round that also splits slow clock leaves, 0 leaves both out; `FLOW_TOP_ECO` sets the top's count, 3 by default: its second and third rounds estimate the nets they touch from the incremental global route, with the top's own margins and a hold margin for its inputs), Vt recovery, fill and GDS |
+| `make slice-gds`, `make top-gds` | a level through clock tree, global and detailed routing, ECO rounds on the routed database (setup, hold and slew repair, incremental route; `FLOW_ECO` counts them: 1 by default, 2 adds a round that also splits slow clock leaves, 0 leaves both out; `FLOW_TOP_ECO` sets the top's count, 4 by default: its second, third and fourth rounds estimate the nets they touch from the incremental global route, with the top's own margins and a hold margin for its inputs, and the fourth widens the setup margin to 50 ps), Vt recovery, fill and GDS |
 | `make slice-picture`, `make top-picture` | a picture of the level's GDS (`runs/ska_slice_routed.png` is one) |
 | `make slice-abstract` | the slice's LEF and Liberty (SS, TT, FF) for the top, from the routed slice |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the project's checks on the routed netlists |
@@ -137,77 +136,90 @@ is pending, but:
   route violations, -19.6 ps; record "Slice: second ECO round with split
   clock leaves").
 
-Top (`top-eco-grt3`: built on the slice of `slice-skew` by `make top-gds
-top-picture` with three ECO rounds; sign-off run `top-eco-grt3-signoff`,
-53 minutes on 8 jobs, recorded in `runs/signoff.csv`; record "Top: ECO
-rounds with global-route estimates"):
+Top (`top-eco4`: built on the slice of `slice-skew` with four ECO rounds;
+sign-off run `top-eco4-signoff2`, 50 minutes on 8 jobs, recorded in
+`runs/signoff.csv`; record "Top: ECO rounds with global-route estimates"):
+SIGNOFF PASS, 29 checks pass. Nothing of the top is pending under a
+sign-off check, but:
 
-- Setup -8.9 ps at SS (4 endpoints, TNS -0.019 ns): the front end's queue 3
-  into slice 3's `req_tag[3]` and `req_line[11]`, and slice 3's `req_ready`
-  into the response merge and the copy sequencer. Setup at TT and FF passes
-  (+164.9 and +203.4 ps).
-- The third round's session crashed after it had written its database and
-  extraction: its script had been edited (a comment) while it ran, and
-  OpenROAD read on past the old end of the file and ran the round's route a
-  second time. The database written before was taken on, with the script
-  as it was when the round started. Both the second and the third round
-  ran before that comment was added, so the next `make` runs both again;
-  neither has yet been run with the committed script.
+- Flat timing (`make check-flat-timing CHECKS_VIEWS=final`, routed
+  netlists and the parasitics of the first sign-off run of `top-eco4` and
+  of `slice-skew-signoff`, all four slice contexts, both modes, SS and FF;
+  run `top-eco4-flat`): setup -58.3 ps at SS into slice 3 (the front end's
+  queue 3 into `u_slice3/u_op_arbiter.pin_line[11]`), slice 0 -33.3 ps,
+  slice 2 -24.3 ps; slice 1 and every slice's outputs pass; hold passes in
+  all four sessions (worst +5.8 ps at FF); core_clk skew 81.0 ps and
+  insertion delay 550.4 ps at SS. The cause: the slice's timing views give
+  each input a scalar setup and hold constraint for an ideal edge, while
+  the top drives 1,033 of the 1,348 slice inputs with more than 80 ps (the
+  worst 235.8 ps). Written for a 60 or 120 ps edge, the slice's setup
+  constraints rise by 16.1 and 26.6 ps on average (run `slice-view-slew`);
+  with a view for an 80 ps edge the routed top reads -20.1 ps (run
+  `top-view-budget`). The remedy, a view that takes its setup constraints
+  at a stated edge and its hold constraints at an ideal one and limits
+  each input to that edge, is the trial patch
+  `runs/trials/view_budget.patch`; it changes the views, so the top is
+  built again from its floorplan. A trial build reached the clock stage
+  (setup -5.3 ps, hold +7.3 ps; runs `top-view-budget-place`,
+  `top-view-budget-cts`). Record "Slice: its timing view against the slew
+  at its inputs".
+- How `top-eco4` was made: its second and third rounds ran before a
+  comment was added to their script (`eco2.tcl`), and the third round's
+  session crashed after it had written its database, when OpenROAD read
+  the grown file on. The fourth round ran with the committed scripts, by
+  the flow's command for its stage, on the third round's database. In a
+  worktree of the committed flow (run `top-eco4-repeat`), `make` ran the
+  second round again from the first round's database: the database came
+  out byte-identical to the one `top-eco4` is built on. The third and
+  fourth rounds' repeats are in the record.
 - The flow's first ECO round estimates the nets it touches from placement,
   which on this top gave 0.85 of the extracted wire capacitance (0.79 on
   nets of 15 fF or more), and its setup repair bought too little: -90.7 ps
   after it (`top-skew-eco1-signoff`). The second and third rounds estimate
   from the incremental global route (0.99 of the extraction on the same
-  sample) and took setup to -27.6 and -8.9 ps.
+  sample) and took setup to -27.6 and -8.9 ps; the fourth, with a 50 ps
+  setup margin, to +5.8 ps.
 - The inputs' hold misses (-9.2 ps at FF in `top-skew-eco1-signoff`, -12.0 ps
   in flat timing) are closed by the rounds' input hold margin of 20 ps.
-- Passed on this top: levels, clocks (port skew 31.7 ps, clock slew
-  31.2 ps), electrical (in `top-eco-grt3-pending`), IR drop 1.80%, DRC, LVS, equiv, structure, gatesim,
-  mutants, power (197.0 mW at TT, of which 183.7 mW in the SRAM macros by
-  their stated figure).
+- Figures of `top-eco4-signoff2`: clock slew 31.1 ps, IR drop 1.80% (VDD)
+  and 1.74% (VSS), power 197.0 mW at TT, of which 183.7 mW in the SRAM
+  macros by their stated figure.
+- Scan shift passes at both levels on the final databases of `top-eco4`
+  (run `top-eco4-scan`, 10.4 minutes; 6,139 scan flops in the slice and
+  3,378 in the top), and the four-state reset simulation passes (run
+  `four-state-731ea89`, 401 cycles checked).
 - `top-skew-eco1` (one ECO round) read setup -90.7 ps, hold -9.2 ps at FF
   and 19 slew pins in `top-skew-eco1-signoff`; `top-eco-grt` (two rounds)
-  read setup -27.6 ps and one slew pin in `top-eco-grt-signoff`.
+  read setup -27.6 ps and one slew pin in `top-eco-grt-signoff`;
+  `top-eco-grt3` (three) read -8.9 ps on 4 endpoints in
+  `top-eco-grt3-signoff`, with flat setup -67.8 ps.
 - The build before it, `top-rebuild` on the slice of `slice-margin`, read
   SIGNOFF OPEN in `top-rebuild-eco2-signoff` with setup -73.0 ps, 10 slew
   pins, port skew 57.3 ps and levels open (record "Top: rebuild with M8 at
   6 um, the leaf split fixed and a route margin").
 - `top-margin` (one build earlier) and its sign-off `top-margin-signoff`
   are in the record "Top: build on the slice of slice-margin".
-- `make signoff` has not run from a clean checkout to its end. A run in a
-  clean clone of commit `63a09be` (run `clean-63a09be`, record "make
-  signoff from a clean clone, first part") took the slice from synthesis
-  through detailed route in 83.5 minutes beside other runs and was stopped
-  in its ECO round; its databases through the clock tree are byte-identical
-  to the working build's, and its route logs read the same. On an
-  otherwise idle machine (8 threads for routing) the slice took 115 minutes
-  from synthesis to its views (run `slice-replace-repeat`) and its sign-off
-  25 minutes; the top reached global route in 100 minutes (run
-  `top-margin`); the top's detailed route took 67 minutes and its ECO
-  rounds 40, 89 and 73 minutes (runs `top-skew-eco1`, `top-eco-grt`,
-  `top-eco-grt3`); the top's sign-off takes 53 to 56 minutes and the flat
-  check 5 to 8. A top ECO round's detailed route holds about 23 GB.
-- Flat timing on `top-eco-grt3` (`make check-flat-timing
-  CHECKS_VIEWS=final`, routed netlists and the parasitics of
-  `top-eco-grt3-signoff` and `slice-skew-signoff`, all four slice contexts,
-  both modes, SS and FF): setup -67.8 ps at SS into slice 3 (slice 0
-  -34.4 ps, slice 2 -33.1 ps; slice 1 and every slice's outputs pass);
-  hold passes in all four sessions (worst +5.8 ps at FF); core_clk skew
-  81.4 ps and insertion delay 550.6 ps at SS. The slices' inputs read 30 to
-  60 ps worse flat than through the slice's view; on `top-skew-eco1` a
-  DRAM fill-data bit reached slice 0's pin with 162 ps of slew and a hold
-  buffer inside took 104 ps. Until this change the flat sessions did not
-  depend on the netlists and parasitics they read (one session of a later
-  run had kept older figures); they now depend on a digest of them.
+- `make signoff` has not run from a clean checkout to its end: by the stage
+  times below it takes about ten and a half hours, longer than a working
+  session here. A run in a clean clone of commit `63a09be` (run
+  `clean-63a09be`, record "make signoff from a clean clone, first part")
+  took the slice from synthesis through detailed route in 83.5 minutes
+  beside other runs and was stopped in its ECO round; its databases
+  through the clock tree are byte-identical to the working build's, and its
+  route logs read the same. On an otherwise idle machine (8 threads for
+  routing) the slice took 115 minutes from synthesis to its views (run
+  `slice-replace-repeat`) and its sign-off 25 minutes; the top reached
+  global route in 100 minutes (run `top-margin`); the top's detailed route
+  took 67 minutes and its ECO rounds 40, 78 to 89, 73 and 66 minutes (runs
+  `top-skew-eco1`, `top-eco-grt` and `top-eco4-repeat`, `top-eco-grt3`,
+  `top-eco4`); the top's sign-off takes 50 to 56 minutes, the flat check
+  5 to 8 and scan shift 10 to 11. A top ECO round's detailed route holds
+  about 23 to 26 GB.
 - Flat timing on `top-skew-eco1`: setup -116.5 ps at SS into slice 0, hold
   -12.0 ps (func, SS), -7.8 ps (func, FF), -11.5 ps and -5.9 ps (shift);
   why insertion delay fell from 673.4 ps (`top-rebuild`) to 546.6 ps has
   not been traced. The scan shift simulation and the four-state reset
-  simulation passed on that top's netlist. On `top-eco-grt3`'s final
-  databases the scan shift simulation passes at both levels (every chain
-  traced: 6,139 scan flops in the slice and 3,378 in the top; run
-  `top-eco-grt3-scan`, 11 minutes); the four-state simulation was not run
-  again.
+  simulation passed on that top's netlist.
 - CI: a local `.ci/run` on a clean clone of this work with an empty HOME
   passed in 11.6 minutes.
 - Flat timing on `top-margin` (`make check-flat-timing`, routed netlists
