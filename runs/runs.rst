@@ -687,6 +687,18 @@ before the tree is from the placer's routability estimate.
      - 0 (sign-off deck)
      - not recorded
      - 4,007
+   * - top-eco4-signoff2
+     - top
+     - full sign-off run on top-eco4 with the setup row removed (50
+       minutes, 8 jobs, ``--record``): SIGNOFF PASS, 29 checks pass; TT
+       +166.3 ps, FF +204.4 ps, port skew 31.1 ps, IR drop 1.80%
+     - +5.8
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 (sign-off deck)
+     - not recorded
+     - 4,007
    * - top-eco4-flat
      - both
      - ``make check-flat-timing CHECKS_VIEWS=final`` on top-eco4 and

@@ -224,6 +224,22 @@ The first full sign-off of it (``signoff run signoff/ska_top.toml -j 8``,
 the pending setup row, under which nothing failed (setup +5.818 ps, hold
 +7.054 ps). The row is removed.
 
+With the row removed, ``signoff run signoff/ska_top.toml -j 8 --record``
+(run ``top-eco4-signoff2``, 50 minutes; excerpt
+``excerpts/top_signoff_eco4.txt``) reads SIGNOFF PASS, 29 checks passing:
+
+- setup at SS +5.8 ps (the front end's queue 3, ``read_slot[0]``, into
+  ``u_slice3/req_line[11]``), TT +166.3 ps, FF +204.4 ps;
+- hold +7.1 ps at FF (``u_dram_port.dram_cmd_write`` into a scan input),
+  +23.2 ps at SS;
+- port skew 31.1 ps, clock slew 31.1 ps, IR drop 1.80% (VDD) and 1.74%
+  (VSS), power 197.0 mW at TT (183.7 mW of it in the SRAM macros by their
+  stated figure); DRC, LVS, equiv, structure, gatesim, mutants, coverage,
+  bench and levels pass.
+
+The top's sign-off times the slices through their views; flat timing below
+does not pass.
+
 Flat timing on it (run ``top-eco4-flat``, ``make check-flat-timing
 CHECKS_VIEWS=final`` on that sign-off's files, 4.5 minutes at -j4): setup
 at SS -58.3 ps into slice 3 (the front end's queue 3 into
