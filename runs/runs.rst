@@ -775,6 +775,19 @@ before the tree is from the placer's routability estimate.
      - not run
      - not recorded
      - not recorded
+   * - top-view-budget-grt
+     - top
+     - the same trial through the global-route stage (47 minutes): 77 slew
+       buffers, 88 hold buffers, no overflow; against -26.6 ps (TNS
+       -0.379 ns) and hold +7.1 ps at the end of the committed flow's
+       global-route stage of the top that top-eco4 is built on
+     - -17.2
+     - -0.151
+     - +7.5 ps
+     - 0
+     - not run
+     - not recorded
+     - not recorded
 
 Records, in this folder:
 

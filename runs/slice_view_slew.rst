@@ -126,9 +126,15 @@ The top was built again from its floorplan with the patch, on the slice of
   hold buffers, against +1.4 ps, +8.4 ps and 1,765 hold buffers in the
   committed flow's clock stage.
 
+- at the end of the global-route stage (``top-view-budget-grt``): setup
+  -17.2 ps (TNS -0.151 ns), hold +7.5 ps, no overflow, against -26.6 ps
+  (TNS -0.379 ns) and +7.1 ps in the committed flow's stage. The repair
+  there found 69 nets over their slew limit and buffered them.
+
 The patch's first form took the hold constraints, too, from the 80 ps
 model; its placement was byte-identical to the final form's. The trial was
-not routed in this run.
+not routed in detail in this run: its detailed route would have run beside
+another top route, and the two need about 47 GB together.
 
 Next step (not taken in this run)
 ---------------------------------

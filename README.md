@@ -159,9 +159,11 @@ sign-off check, but:
   at a stated edge and its hold constraints at an ideal one and limits
   each input to that edge, is the trial patch
   `runs/trials/view_budget.patch`; it changes the views, so the top is
-  built again from its floorplan. A trial build reached the clock stage
-  (setup -5.3 ps, hold +7.3 ps; runs `top-view-budget-place`,
-  `top-view-budget-cts`). Record "Slice: its timing view against the slew
+  built again from its floorplan. A trial build with it reached the end
+  of the global-route stage with setup -17.2 ps, hold +7.5 ps and no
+  overflow, against -26.6 ps and +7.1 ps in the committed flow's stage
+  (runs `top-view-budget-place`, `top-view-budget-cts`,
+  `top-view-budget-grt`); it was not routed in detail. Record "Slice: its timing view against the slew
   at its inputs".
 - How `top-eco4` was made: its second and third rounds ran before a
   comment was added to their script (`eco2.tcl`), and the third round's
