@@ -788,6 +788,20 @@ before the tree is from the placer's routability estimate.
      - not run
      - not recorded
      - not recorded
+   * - top-eco4-repeat
+     - top
+     - ``make build/ska_top/6_1_final.odb`` in a worktree of the committed
+       flow (commit ``731ea89``) from the first round's database of
+       top-eco-grt3: second, third and fourth rounds (77, 70 and 84
+       minutes beside other runs), Vt and final stages; every database,
+       the final netlist and DEF byte-identical to top-eco4's
+     - +5.8 (flow's extraction)
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 (router)
+     - 31,127
+     - not recorded
 
 Records, in this folder:
 

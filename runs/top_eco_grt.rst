@@ -250,3 +250,30 @@ core_clk skew 81.0 ps and insertion delay 550.4 ps at SS. Why the slices'
 inputs read worse flat is in the record "Slice: its timing view against
 the slew at its inputs".
 
+Repeat from the committed flow (run top-eco4-repeat)
+----------------------------------------------------
+
+The second and third rounds of ``top-eco-grt3`` ran before a comment was
+added to ``eco2.tcl``, and the fourth round was run by the flow's command
+for its stage rather than by ``make``. In a worktree of commit ``731ea89``,
+with a build holding the slice and the top through the first ECO round and
+their stamps, ``make build/ska_top/6_1_final.odb`` ran the second, third and
+fourth rounds, the Vt stage and the final stage (231 minutes beside a
+sign-off run, a trial build and CI; the rounds 77, 70 and 84 minutes).
+
+- The second round read setup -27.64 ps, hold -5.25 ps and TNS -105.25 ps
+  before its repair, the third -8.92 ps, +4.47 ps and -18.85 ps, and the
+  fourth ended at +5.82 ps and +7.05 ps: the figures of the first runs.
+- ``5_3_eco2.odb``, ``5_3_eco3.odb``, ``5_3_eco4.odb``, ``5_4_vt.odb``,
+  ``6_1_final.odb``, ``6_1_final.v`` and ``6_1_final.def`` are
+  byte-identical to those of ``top-eco4``, from which ``top-eco4-signoff2``
+  was run. The extracted SPEF files differ in their date line.
+- The GDS written again from ``6_1_final.def`` by the flow's GDS step
+  matches the one sign-off read in every record but the two date records.
+
+Copying the worktree's stamps into the working build gave them new dates,
+and a later ``make top-gds`` took a stamp newer than its database for a
+change and started the second round again; it was stopped after ten
+minutes, before it wrote anything but its log and the extraction of its
+input. The stamps were then dated before their databases.
+

@@ -170,10 +170,12 @@ sign-off check, but:
   session crashed after it had written its database, when OpenROAD read
   the grown file on. The fourth round ran with the committed scripts, by
   the flow's command for its stage, on the third round's database. In a
-  worktree of the committed flow (run `top-eco4-repeat`), `make` ran the
-  second round again from the first round's database: the database came
-  out byte-identical to the one `top-eco4` is built on. The third and
-  fourth rounds' repeats are in the record.
+  worktree of the committed flow (run `top-eco4-repeat`, 231 minutes
+  beside other runs), `make` ran the second, third and fourth rounds, the
+  Vt stage and the final stage again from the first round's database:
+  every database, the final netlist and the final DEF came out
+  byte-identical to those of `top-eco4`, which sign-off read. The GDS
+  written again from them differs only in its date records.
 - The flow's first ECO round estimates the nets it touches from placement,
   which on this top gave 0.85 of the extracted wire capacitance (0.79 on
   nets of 15 fF or more), and its setup repair bought too little: -90.7 ps
@@ -212,9 +214,9 @@ sign-off check, but:
   routing) the slice took 115 minutes from synthesis to its views (run
   `slice-replace-repeat`) and its sign-off 25 minutes; the top reached
   global route in 100 minutes (run `top-margin`); the top's detailed route
-  took 67 minutes and its ECO rounds 40, 78 to 89, 73 and 66 minutes (runs
-  `top-skew-eco1`, `top-eco-grt` and `top-eco4-repeat`, `top-eco-grt3`,
-  `top-eco4`); the top's sign-off takes 50 to 56 minutes, the flat check
+  took 67 minutes and its ECO rounds 40, 77 to 89, 70 to 73 and 66 to 84
+  minutes (runs `top-skew-eco1`, then `top-eco-grt`, `top-eco-grt3` and
+  `top-eco4` against `top-eco4-repeat`); the top's sign-off takes 50 to 56 minutes, the flat check
   5 to 8 and scan shift 10 to 11. A top ECO round's detailed route holds
   about 23 to 26 GB.
 - Flat timing on `top-skew-eco1`: setup -116.5 ps at SS into slice 0, hold
