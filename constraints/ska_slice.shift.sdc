@@ -5,9 +5,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode holds the scan enable high, so every flop takes its scan input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode leaves the scan enable free, so that its edge is timed from its
+# input delay to every scan flop and clock gate at the shift period.
 
 # DERATES
 set_timing_derate -early 0.95

@@ -5,9 +5,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode holds the scan enable high, so every flop takes its scan input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode leaves the scan enable free, so that its edge is timed from its
+# input delay to every scan flop and clock gate at the shift period.
 
 # DERATES
 set_timing_derate -early 0.95
@@ -65,9 +64,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_out_ports
 
 # ASYNCHRONOUS RESETS
 set reset_in [get_ports {core_rst_n ring_rst_n}]
-# Both resets are asynchronous at the pin and enter through two-stage
-# synchronisers in each domain they reach. The path to the first stage is
-# bounded to one core_clk period, which keeps the reset release skew small.
+# Both resets are asynchronous at the pin. Each clears its two-stage
+# synchronisers in every domain it reaches and is released through them. The
+# path to the synchronisers is bounded to one core_clk period, which keeps the
+# reset release skew small.
 set_max_delay 1000 -ignore_clock_latency -from $reset_in
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from $reset_in

@@ -41,7 +41,9 @@ Top level ports
 All wide groups are on the north edge, in the order of the table (west to
 east), except that scan_in heads the edge at its west end, nearest slice 0,
 whose chains it feeds. Ring ports are on the west and east edges. Every core_clk input and
-output of the top is registered at the pin.
+output of the top is registered at the pin. ``req_ready``, ``rsp_valid`` and
+``dram_cmd_valid`` also pass a gate after their registers that holds them at 0
+during reset (Resets).
 
 .. list-table:: ska_top ports
    :header-rows: 1
@@ -236,7 +238,7 @@ order, and each op sees the effect of every op to its frame accepted before it
 at most 64 requests outstanding and reuses a tag only after its response.
 
 A request is accepted in a cycle where ``req_valid`` and ``req_ready`` are both
-1. ``req_ready`` is 0 while either reset is being applied, until every slice
+1. ``req_ready`` is 0 while either reset input is low, until every slice
 has initialised its macros after a core reset, while the enable bit
 (``CTRL.ENABLE``) is 0, and from the cycle after a range set is accepted until
 its response has been sent. It can also drop for a cycle or more when a slice's
@@ -274,11 +276,20 @@ eviction of a valid line. A dirty victim is written back first: its
 write-back command is issued before or after the fill, since they concern
 different lines. A clean victim is dropped.
 
+A line becomes dirty when an allowed fetch or store, a set key or a line set
+is applied to it, even if no key bit changes. A refused or reserved op leaves
+it as it was.
+
 Commands:
 
 - A command is issued only with a credit. The top starts with no credits after
-  core reset; the key region port returns one credit in each cycle in which
-  ``dram_cmd_credit`` is 1, including the initial ones. The top holds up to 31.
+  core reset. The key region port returns one credit in each cycle in which
+  ``dram_cmd_credit`` is 1, including the initial ones, and every credit from
+  the first cycle after the release of core reset counts. The top holds up
+  to 31.
+- The key region port is reset with the core. While core reset is applied it
+  returns no credit and no fill, and it never returns a fill for a command
+  issued before the reset.
 - ``dram_cmd_valid`` is 1 for one cycle per command. For a fill, ``dram_cmd_tag``
   is ``{slice, entry}`` and must come back on the fill. A write-back's tag is
   ``{slice, entry}`` too but nothing returns for it.
@@ -311,18 +322,31 @@ These rules decide the outcome wherever requests meet on one line, set or way.
 Uncorrectable errors
 ~~~~~~~~~~~~~~~~~~~~
 
-- A tag way field with an uncorrectable error is taken as valid, dirty and bad.
-  It never hits and is never chosen as a victim. A request that hits no good
-  way in a set that holds a bad way is answered with status 2 and starts no
-  fill.
+- A tag way field that is uncorrectable or marked bad (Macro words) is taken
+  as valid, dirty and bad. It never hits and is never chosen as a victim. A
+  request that hits no good way in a set that holds a bad way is answered with
+  status 2 and starts no fill. A bad field stays bad until a core reset, which
+  is the only way to bring its set back into use.
 - A hit on a data word with an uncorrectable error is answered with status 2
   and changes no key. If the line is clean it is invalidated; if it is dirty
   its tag field is marked bad, since its keys cannot be written back.
 - A victim whose data word is uncorrectable is dropped if clean. If dirty, its
   tag field is marked bad and the miss that chose it is answered with status 2.
-- A single-bit error in any tag field or data word is corrected on every read;
-  the corrected word is written back whenever the op writes that macro, and by
+- A single-bit error in any tag field or data word is corrected on every read.
+  The corrected word is written back whenever the op writes that macro, and by
   scrub.
+
+Which ops write the macros decides when a corrected word goes back and where
+an armed injection lands:
+
+- An allowed fetch or store, a set key, a fill and a line set write the tag
+  word and their data word.
+- A hit on an uncorrectable data word, and a miss that evicts a valid line or
+  marks its victim bad, write only the tag word.
+- Scrub writes as given under Scrub. A copy op writes only the spare.
+- Every other op writes nothing. These are refused, reserved, parked and
+  waiting ops, misses answered with status 2 for a bad way, and misses into an
+  invalid way until their fill.
 
 Spare banks
 -----------
@@ -361,7 +385,8 @@ Resets
      - kept
    * - core reset alone
      - queues, credits, in-flight entries, pipelines, parked requests, the
-       response merge, sequencers (a copy in progress is abandoned), slice error
+       response merge, sequencers (a copy in progress is abandoned, and the
+       scrub walk restarts at set 0 of slice 0), ``SCRUB_PASSES``, slice error
        counters and injection; every key in the cache (dirty R and C bits are
        lost); the macros are rewritten with invalid tags and zero keys
      - ``CTRL``, ``SCRUB_INTERVAL``, ``BASE``, a completed spare map (the spare is
@@ -380,13 +405,20 @@ that in which ``CTRL.ENABLE`` is 1, and a request in that cycle is served
 normally. A ring command sent while the core_clk domain is in reset is held and
 answered after the reset ends.
 
+While ``core_rst_n`` is low, ``rsp_valid`` and ``dram_cmd_valid`` are 0, and
+while either reset input is low, ``req_ready`` is 0. These holds act as soon as
+the input falls, with no clock edge needed. The host sends idle bytes (0x00)
+while ``ring_rst_n`` is low and can send a command from the first ring_clk
+cycle after its release.
+
 Register ring
 -------------
 
-The ring is 8 bits wide on ring_clk. It runs from ``ring_in`` through the top's
-node (node 0) and slices 0 to 3 (nodes 1 to 4) to ``ring_out``, one or more
-ring_clk cycles a node. A byte with bit 7 at 0 outside a packet is idle; the
-host sends 0x00 when idle.
+The ring is 8 bits wide on ring_clk. It runs from ``ring_in`` through four
+input registers, the top's node (node 0) and slices 0 to 3 (nodes 1 to 4) to
+``ring_out``. It takes four ring_clk cycles at the input and one or more at
+each node. A byte with bit 7 at 0 outside a packet is idle; the host sends
+0x00 when idle.
 
 .. list-table:: Ring packet (three bytes)
    :header-rows: 1
@@ -441,8 +473,10 @@ transaction outstanding at a time.
      - SPARE_CMD
      - rw
      - write with bit 7 set starts a copy: 6 spare, 5:4 slice, 2:0 macro (0
-       tag, 1 to 4 data way 0 to 3); reads the last value written, bit 7 set
-       while the copy runs
+       tag, 1 to 4 data way 0 to 3). A macro code above 4 is ignored. Bits
+       6:0 read as last written, and an ignored write is stored too. Bit 7
+       reads 1 while the spare named in bit 6 copies for the slice named in
+       bits 5:4, so the answer to a write that starts a copy shows it set.
    * - 0x09, 0x0A
      - SPARE0, SPARE1
      - ro
@@ -466,7 +500,9 @@ transaction outstanding at a time.
    * - 0x01
      - TAG_UNCORR
      - rw
-     - ops that found an uncorrectable tag field
+     - ops that found a bad tag field (uncorrectable or marked) in their
+       set, read from the macro or forwarded from an earlier op, counted in
+       the cycle after the tag check
    * - 0x02
      - DATA_CORR
      - rw
@@ -478,16 +514,19 @@ transaction outstanding at a time.
    * - 0x04
      - INJ_CTRL
      - rw
-     - 7 ARM, 6 DOUBLE, 2:0 macro (0 tag, 1 to 4 data way 0 to 3); ARM clears
-       after the injecting write
+     - 7 ARM, 6 DOUBLE, 2:0 macro (0 tag, 1 to 4 data way 0 to 3). ARM
+       clears after the injecting write. With a macro code above 4 it stays
+       armed and flips nothing.
    * - 0x05
      - INJ_BIT0
      - rw
-     - bit of the macro word flipped
+     - bit of the macro word flipped. A value of 128 or more flips nothing,
+       but the next write of the chosen macro still clears ARM.
    * - 0x06
      - INJ_BIT1
      - rw
-     - second bit flipped when DOUBLE is set
+     - second bit flipped when DOUBLE is set. If it equals INJ_BIT0, the bit
+       flips once.
    * - 0x07
      - STATUS
      - ro
@@ -497,10 +536,11 @@ transaction outstanding at a time.
      - ro
      - valid in-flight entries
 
-Unlisted addresses read 0 and ignore writes. An armed injection flips the
-chosen bits on the next write of the chosen macro, whichever op makes it, and
-whether the macro is local or in a spare. Counters count ops, so an error read
-by several ops before it is written back counts once for each.
+Unlisted addresses read 0 and ignore writes, and so do bits that a table does
+not list. An armed injection flips the chosen bits on the next write of the
+chosen macro, whichever op makes it, and whether the macro is local or in a
+spare. Counters count ops, so an error read by several ops before it is
+written back counts once for each.
 
 Macro words
 ~~~~~~~~~~~
@@ -511,6 +551,12 @@ is ``{unused[5:0], check[5:0], dirty, valid, tag[17:0]}``. A data word holds
 unused. Unused bits are written as 0 and never read, so a bit flipped there is
 not an error. The codes are (26,20) and (120,112) Hsiao SEC-DED codes, given in
 the plan.
+
+A field is marked bad by writing the codeword of ``{dirty 1, valid 0, tag}``,
+which no good field holds. A field reads as bad when it is uncorrectable or
+when it decodes, after correction, to dirty 1 with valid 0. A marked field
+therefore stays bad after one more bit flip and still reads as uncorrectable
+after two.
 
 Slice ports
 -----------

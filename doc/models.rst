@@ -272,14 +272,26 @@ What the models leave out
   and scrubs with the spare (four without). A spare for data way 1 is taken
   as alike to data way 0.
 
+The models also differ from the design in two places:
+
+- Both models mark a line dirty only when an op changes its key (a line set
+  always does). The design marks it on every allowed fetch or store, set key
+  and line set. A line that the design holds dirty can therefore be clean in
+  the models, and the extra write-backs, with the buffers they hold and the
+  waits they cause, are not explored.
+- The pipeline model writes the tag word for every op but a copy, a parked
+  op included. The design writes it only for the ops that the interface
+  lists (Basketry-SKA interface, Uncorrectable errors). Since the model has
+  no correctable errors, its extra writes repeat the word already held, but
+  in mirror mode they also refresh the spare's tag word more often than the
+  design does.
+
 Where the specification is silent
 ---------------------------------
 
 We assumed the following, and each point should be settled in the
 specification.
 
-- An op marks its line dirty only when it changes the key. A line set
-  always does.
 - A line set that misses with no free way, or with a dirty victim and no free
   write-back buffer, gets a WAIT entry. The interface note says it installs
   with no entry, but the line set reserve of request credits implies it can
@@ -287,8 +299,6 @@ specification.
 - "Any entry completes" is taken as an entry being freed.
 - The victim pointer advances by one from its old value, not from the way
   chosen.
-- Every op writes the tag word, a parked op included, and the history takes
-  one entry per slot. An entry per op would also pass.
 - With several fills ready or several entries replaying, the arbiter may take
   any of them.
 - A scrub writes the data word back only for a valid way.

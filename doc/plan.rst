@@ -57,8 +57,8 @@ Top ``ska_top``
   inputs come from the spare port of the slice it serves, selected by a static
   map; its read data is registered above every slice (one 128-bit register a
   slice) and goes to that slice's ``spare_rdata``.
-- Ring node (node 0) with the top registers, reset synchronisers and the ring
-  output register after slice 3.
+- Ring node (node 0) with the top registers, reset synchronisers, the four
+  ring input registers ahead of it and the ring output register after slice 3.
 
 Slice ``ska_slice``
 ~~~~~~~~~~~~~~~~~~~
@@ -149,7 +149,7 @@ The op therefore takes the newest word of its set from those three:
 
 The history holds three entries of ``{set, tag word written, data way, data
 word written}``, as decoded fields, so forwarded words need no SEC-DED.
-Forwarding is the only bypass. An uncorrectable tag field is forwarded as bad.
+Forwarding is the only bypass. A bad tag field is forwarded as bad.
 
 The tag check reads the four fields (corrected, or forwarded), marks hits on
 good valid fields with equal tag, and takes a bad field per the interface
@@ -171,9 +171,14 @@ any other syndrome is uncorrectable.
   eight-bit columns of weight 3 in increasing numeric order, bits 56 to 111
   those of weight 5.
 
-The all-zero word is a codeword of both, so the reset sweep writes zeros. A
-field is marked bad by writing it with check bits 1:0 inverted, which gives an
-even-weight syndrome.
+The all-zero word is a codeword of both, so the reset sweep writes zeros.
+
+A bad field is written as the codeword of ``{dirty 1, valid 0, tag}``, a
+pattern that no good field holds. The decoder takes a field as bad when it is
+uncorrectable or when it decodes, after correction, to dirty 1 with valid 0.
+A marked field therefore stays bad after one more bit flip and is still
+detected as uncorrectable after two. The spare copy of a tag macro re-encodes
+the fields through the same encoder, so it writes the same mark.
 
 Read-modify-write
 ~~~~~~~~~~~~~~~~~
@@ -183,8 +188,9 @@ the new data word: the new key is put into its place and the check bits are
 updated by XOR with the columns of the R and C bits that changed (a set key
 updates from the columns of all 7 bits of its key). A fill, a line set or a
 zero rewrite encodes the whole word in cycle 9. A tag word write re-encodes all
-four fields, so every corrected field goes back clean. An op writes the tag
-macro and at most one data macro.
+four fields, so every corrected field goes back clean. An op writes at most
+the tag word and one data word, and many ops write less or nothing
+(Basketry-SKA interface, Uncorrectable errors).
 
 IFT
 ---
@@ -284,17 +290,39 @@ Clocks, resets and modes
      - 10 ns
 
 Uncertainty is 30 ps for setup and 8 ps for hold. The sign-off modes are
-``func`` and ``shift`` (``scan_en`` high). ``core_rst_n`` and ``ring_rst_n`` are
-asynchronous at the top, each synchronised there in its own domain and sent
-to the slices as registered resets, so all slices leave reset in the same
-cycle. ``ring_rst_n`` is also synchronised into core_clk; configuration is
-cleared only while both are asserted. All flip-flops have synchronous resets
-or none. Clock gates (ICG, SE on ``scan_en``) and synchronisers are behind
-wrappers.
+``func`` (``scan_en`` held low) and ``shift``, in which ``scan_en`` is left free
+so that its edge is timed from its input delay at the shift period. Clock gates (ICG, SE on ``scan_en``)
+and synchronisers are behind wrappers.
+
+Resets are asserted asynchronously and released synchronously. At the top,
+each reset input goes through a two-stage reset synchroniser in every clock
+domain that takes it: ``core_rst_n`` in core_clk, and ``ring_rst_n`` in
+ring_clk and in core_clk. The two flops of a reset synchroniser
+(DFFASRHQNx1) are cleared asynchronously and are kept off the scan chains.
+They are the only flops with an asynchronous reset. Every other flop has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+one.
+
+- The synchronised core reset is registered once more at the top
+  (``core_rst``) and again at each slice's pins, so all slices leave reset in
+  the same cycle.
+- The synchronised ring reset is registered at the top (``ring_rst``) and sent
+  to every ring node.
+- Configuration is cleared only while both resets are asserted, as seen in
+  core_clk.
+- While a reset input is low, the top holds ``req_ready`` at 0 (either reset),
+  and ``rsp_valid`` and ``dram_cmd_valid`` at 0 (core reset), straight from
+  the synchroniser outputs. No port takes or gives a transfer while the logic
+  behind it is in reset.
+- The logic behind the ports leaves reset three cycles after its reset input
+  rises. ``ring_in`` (ahead of node 0) and ``dram_cmd_credit`` pass through
+  four registers without reset, one more than the release takes, so the first
+  byte or credit sampled after a release reaches logic that has already left
+  reset.
 
 Scan is full: 8 core_clk chains and one ring_clk chain at each level, stitched
-by location. At the top each chain runs through the top's own segment and then
-slices 0 to 3.
+by location. At the top each chain runs from its scan input through slices 0
+to 3 and then through the top's own segment to its scan output.
 
 The register ring crosses into core_clk by a four-phase handshake: the ring
 side holds address and data and raises a request, the core side synchronises

@@ -145,8 +145,8 @@ $(FLOW_SLICE)/ska_slice_%.lib: $(FLOW_SLICE)/stamps/abstract_%
 	  CORNER=$* ROUTED=$(FLOW_SLICE_VIEW_ROUTED) STAGE_IN=$(FLOW_SLICE_VIEW_ODB) VIEW=$@ \
 	  $(FLOW_OPENROAD) -exit -no_init -no_splash flow/scripts/timing_view.tcl > $(FLOW_SLICE)/logs/view_$*.log 2>&1 \
 	  || { tail -30 $(FLOW_SLICE)/logs/view_$*.log; exit 1; }
-$(FLOW_SLICE)/stamps/abstract_%: $(FLOW_SLICE_VIEW_ODB) flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc flow-always
-	$(call flow_digest,$@,$(FLOW_SLICE_VIEW_ODB) flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc)
+$(FLOW_SLICE)/stamps/abstract_%: $(FLOW_SLICE_VIEW_ODB) flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc $(FLOW_SETTINGS)/ska_slice_view.tcl flow-always
+	$(call flow_digest,$@,$(FLOW_SLICE_VIEW_ODB) flow/scripts/timing_view.tcl $(FLOW_COMMON) constraints/ska_slice.func.sdc $(FLOW_SETTINGS)/ska_slice_view.tcl)
 $(FLOW_SLICE)/ska_slice.lef: $(FLOW_SLICE)/stamps/abstract_lef
 	@echo "== ska_slice abstract"
 	@STAGE_IN=$(FLOW_SLICE_VIEW_ODB) VIEW=$@ \

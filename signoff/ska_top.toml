@@ -49,8 +49,8 @@ text = ["end else if (s7_op.spare_macro <= 3'd4) begin"]
 reason = "the copy sequencer ignores a SPARE_CMD whose macro code is above 4, so no copy op reaches a slice with such a code"
 
 # SCAN
-# The chains are stitched after placement, through the top's own segment and
-# the slices in ring order; the RTL holds the scan ports, with the outputs
+# The chains are stitched after placement, from the scan inputs through
+# slices 0 to 3 and then the top's own segment; the RTL holds the scan ports, with the outputs
 # tied low. Functional mode holds the scan enable low.
 [[inserted]]
 hold = { scan_en = 0 }
@@ -82,13 +82,13 @@ reason = "read data held by the core side from its sample until the request fall
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_reset_control.u_ring_core_sync.meta", "u_reset_control.u_ring_sync.meta"]
+to = ["u_reset_control.u_ring_core_sync.meta", "u_reset_control.u_ring_core_sync.rst_n_sync", "u_reset_control.u_ring_sync.meta", "u_reset_control.u_ring_sync.rst_n_sync"]
 reason = "the ring reset is asserted asynchronously and released through a two-stage synchroniser in each clock domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset_control.u_core_sync.meta"]
+to = ["u_reset_control.u_core_sync.meta", "u_reset_control.u_core_sync.rst_n_sync"]
 reason = "the core reset is asserted asynchronously and released through a two-stage synchroniser"
 
 # STRUCTURE

@@ -2,8 +2,9 @@ source [file dirname [info script]]/load.tcl
 
 set ::clock_tree_built 1
 prepare_timing
-# Setup from the scan enable matters only in shift mode, whose period is ten
-# times the functional one and which the shift constraints time.
+# The functional constraints would hold the scan enable to one core_clk
+# period. Its setup is timed at sign-off in shift mode, at ten times that
+# period, so the flow leaves it out; hold from it is still repaired.
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 

@@ -1,6 +1,6 @@
 # TIMING OF A ROUTED DATABASE
-# Propagated clocks and the constraints after the tree; setup from the scan
-# enable is timed by the shift constraints only.
+# Propagated clocks and the constraints after the tree. Setup from the scan
+# enable is left to sign-off in shift mode, as in the clock tree stage.
 proc prepare_routed_timing {} {
   set ::clock_tree_built 1
   prepare_timing

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 # does, so the functional netlist is unchanged.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops {}
+set unscanned 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavour]} {
@@ -22,6 +23,9 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $twin $inst_name]
     foreach {pin net} $connections { [$inst findITerm $pin] connect $net }
+  } elseif {[regexp {^DFFASRHQNx1_} $name]} {
+    # The reset synchronisers keep their asynchronous clear, off the chains.
+    incr unscanned
   } elseif {[regexp {^(DFF|DLL|DHL|SDFL)} $name]} {
     error "[$inst getName] is a $name, which has no scan twin"
   }
@@ -30,7 +34,7 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-puts "scan flops: [llength $flops]"
+puts "scan flops: [llength $flops], reset synchroniser flops left out: $unscanned"
 
 # CLOCK DOMAINS
 # A flop's domain is the port its clock comes from, through clock gates and

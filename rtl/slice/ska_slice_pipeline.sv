@@ -81,6 +81,7 @@ module ska_slice_pipeline
   logic [3:0][19:0]  decoded;
   logic [3:0]        field_corrected;
   logic [3:0]        field_uncorrectable;
+  logic [3:0]        field_bad;
   field_t [3:0]      read_fields;
   field_t [3:0]      fields;
   logic              prior_tag_match;
@@ -129,8 +130,9 @@ module ska_slice_pipeline
       .uncorrectable(field_uncorrectable[w])
     );
 
-    assign read_fields[w] = field_uncorrectable[w] ? {FLAGS_BAD, decoded[w][17:0]} :
-                                                     {1'b0, decoded[w]};
+    // Dirty with valid clear is the mark of a bad field; no good field holds it.
+    assign field_bad[w]   = field_uncorrectable[w] || decoded[w][19:18] == 2'b10;
+    assign read_fields[w] = field_bad[w] ? {FLAGS_BAD, decoded[w][17:0]} : {1'b0, decoded[w]};
   end
 
   // TAG FORWARDING
@@ -158,7 +160,6 @@ module ska_slice_pipeline
 
   assign tag_forwarded     = prior_tag_match || (history_tag_match != '0);
   assign tag_corrected     = op_valid && !tag_forwarded && (field_corrected != '0);
-  assign tag_uncorrectable = op_valid && !tag_forwarded && (field_uncorrectable != '0);
 
   // COMPARES
   for (genvar w = 0; w < 4; w++) begin : g_compare
@@ -261,6 +262,10 @@ module ska_slice_pipeline
       s7_valid <= op_valid;
     end
   end
+
+  // A bad field counts whether it was read or forwarded, so the count is taken
+  // from the fields the op used, a cycle after the tag check.
+  assign tag_uncorrectable = s7_valid && s7_any_bad;
 
   always_ff @(posedge clk) begin
     s7_op             <= op;
@@ -674,18 +679,21 @@ module ska_slice_pipeline
   assign check = s8_full ? full_check : s8_check ^ check_change;
 
   // TAG WORD ENCODE
-  // A bad field is written with check bits 1:0 inverted so that it reads back
-  // uncorrectable.
+  // A bad field is written as a codeword of dirty with valid clear, so that it
+  // still reads as bad after one more flipped bit.
   for (genvar w = 0; w < 4; w++) begin : g_tag_encode
-    logic [5:0] field_check;
+    logic [19:0] field_data;
+    logic [5:0]  field_check;
+
+    assign field_data = s8_fields[w].bad ? {2'b10, s8_fields[w].tag} :
+                                           {s8_fields[w].dirty, s8_fields[w].valid, s8_fields[w].tag};
 
     ska_tag_encoder u_encoder (
-      .data ({s8_fields[w].dirty, s8_fields[w].valid, s8_fields[w].tag}),
+      .data (field_data),
       .check(field_check)
     );
 
-    assign tag_word[32*w +: 32] = {6'b000000, field_check ^ {4'b0000, {2{s8_fields[w].bad}}},
-                                   s8_fields[w].dirty, s8_fields[w].valid, s8_fields[w].tag};
+    assign tag_word[32*w +: 32] = {6'b000000, field_check, field_data};
   end
 
   // HISTORY ENTRY

@@ -11,6 +11,7 @@ module ska_copy_sequencer
   input  logic            command_spare,
   input  logic [1:0]      command_slice,
   input  logic [2:0]      command_macro,
+  output logic            command_accept,
 
   // COPY OPS
   output logic [3:0]      copy_valid,
@@ -43,6 +44,8 @@ module ska_copy_sequencer
   // Macro codes above 4 name no macro and are ignored like a busy spare.
   assign accept = command_write & ~bank_active[command_spare] & ~slice_in_use
                 & (command_macro <= 3'd4);
+
+  assign command_accept = accept;
 
   // BANK STATE
   always_ff @(posedge clk) begin

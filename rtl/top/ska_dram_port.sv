@@ -102,14 +102,22 @@ module ska_dram_port
   end
 
   // CREDITS
-  logic credit_in;
+  // Credits pass four registers without reset, one more than core reset takes
+  // to release, so that a credit returned in the first cycle after a release
+  // reaches the count once it has left reset.
+  logic [3:0] credit_delay;
+  logic       credit_in;
+
+  always_ff @(posedge clk) begin
+    credit_delay <= {credit_delay[2:0], dram_cmd_credit};
+  end
+
+  assign credit_in = credit_delay[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit_in <= 1'b0;
-      credits   <= 5'd0;
+      credits <= 5'd0;
     end else begin
-      credit_in <= dram_cmd_credit;
       if (credit_in && !take && credits != 5'd31)
         credits <= credits + 5'd1;
       else if (!credit_in && take)

@@ -10,6 +10,7 @@ module ska_front_end
   input  logic             req_valid,
   input  logic [47:0]      req_data,
   output logic             req_ready,
+  input  logic             hold,            // a reset input is low
 
   // READY CONDITIONS
   input  logic             enable,
@@ -223,11 +224,15 @@ module ska_front_end
   assign ready_next   = (&queue_room) & reserve_ok & all_initialised & enable & ~ring_reset
                       & ~range_busy & ~port_range & ~accept_range;
 
+  logic ready_register;
+
   always_ff @(posedge clk) begin
     if (rst)
-      req_ready <= 1'b0;
+      ready_register <= 1'b0;
     else
-      req_ready <= ready_next;
+      ready_register <= ready_next;
   end
+
+  assign req_ready = ready_register & ~hold;
 
 endmodule

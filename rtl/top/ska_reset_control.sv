@@ -1,4 +1,4 @@
-// Reset synchronisers and the registered resets sent to the slices.
+// Reset synchronisers, the port holds and the registered resets sent to the slices.
 module ska_reset_control (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -7,6 +7,8 @@ module ska_reset_control (
   output logic core_rst,
   output logic config_rst,      // both resets asserted
   output logic ring_reset_core, // ring reset seen in core_clk
+  output logic core_hold,       // core reset input low, not registered
+  output logic request_hold,    // either reset input low, not registered
   output logic ring_rst
 );
 
@@ -15,18 +17,16 @@ module ska_reset_control (
   logic ring_rst_n_core;
 
   // CORE CLOCK DOMAIN
-  ska_sync u_core_sync (
-    .clk(core_clk),
-    .rst(1'b0),
-    .d  (core_rst_n),
-    .q  (core_rst_n_sync)
+  ska_reset_sync u_core_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .rst_n_sync(core_rst_n_sync)
   );
 
-  ska_sync u_ring_core_sync (
-    .clk(core_clk),
-    .rst(1'b0),
-    .d  (ring_rst_n),
-    .q  (ring_rst_n_core)
+  ska_reset_sync u_ring_core_sync (
+    .clk       (core_clk),
+    .rst_n     (ring_rst_n),
+    .rst_n_sync(ring_rst_n_core)
   );
 
   always_ff @(posedge core_clk) begin
@@ -36,12 +36,16 @@ module ska_reset_control (
 
   assign ring_reset_core = ~ring_rst_n_core;
 
+  // The ports are held from the synchroniser outputs, which fall as soon as a
+  // reset input does, because the registered resets act an edge later.
+  assign core_hold    = ~core_rst_n_sync;
+  assign request_hold = ~core_rst_n_sync | ~ring_rst_n_core;
+
   // RING CLOCK DOMAIN
-  ska_sync u_ring_sync (
-    .clk(ring_clk),
-    .rst(1'b0),
-    .d  (ring_rst_n),
-    .q  (ring_rst_n_sync)
+  ska_reset_sync u_ring_sync (
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .rst_n_sync(ring_rst_n_sync)
   );
 
   always_ff @(posedge ring_clk) begin

@@ -33,6 +33,8 @@ module ska_top
   logic core_rst;
   logic config_rst;
   logic ring_reset_core;
+  logic core_hold;
+  logic request_hold;
   logic ring_rst;
 
   ska_reset_control u_reset_control (
@@ -43,6 +45,8 @@ module ska_top
     .core_rst       (core_rst),
     .config_rst     (config_rst),
     .ring_reset_core(ring_reset_core),
+    .core_hold      (core_hold),
+    .request_hold   (request_hold),
     .ring_rst       (ring_rst)
   );
 
@@ -90,6 +94,7 @@ module ska_top
   logic            all_initialised;
   logic            range_busy;
   logic            copy_busy;
+  logic            copy_start;
   logic [7:0]      scrub_passes;
   logic [1:0][7:0] bank_status;
   logic [4:0]      dram_credits;
@@ -134,6 +139,7 @@ module ska_top
     .req_valid      (req_valid),
     .req_data       (req_data),
     .req_ready      (req_ready),
+    .hold           (request_hold),
     .enable         (ctrl_enable),
     .ring_reset     (ring_reset_core),
     .slice_init_done(slice_init_done),
@@ -186,6 +192,8 @@ module ska_top
   end
 
   // RESPONSE MERGE
+  logic merge_rsp_valid;
+
   ska_response_merge u_response_merge (
     .clk                  (core_clk),
     .rst                  (core_rst),
@@ -198,13 +206,15 @@ module ska_top
     .range_sent           (range_sent),
     .request_take         (request_take),
     .reserve_ok           (reserve_ok),
-    .rsp_valid            (rsp_valid),
+    .rsp_valid            (merge_rsp_valid),
     .rsp_data             (rsp_data),
     .lineset_done         (lineset_done),
     .lineset_uncorrectable(lineset_uncorrectable),
     .scrub_done           (scrub_done),
     .copy_done            (copy_done)
   );
+
+  assign rsp_valid = merge_rsp_valid & ~core_hold;
 
   // SEQUENCERS
   ska_range_sequencer u_range_sequencer (
@@ -241,26 +251,29 @@ module ska_top
   );
 
   ska_copy_sequencer u_copy_sequencer (
-    .clk          (core_clk),
-    .core_rst     (core_rst),
-    .config_rst   (config_rst),
-    .command_write(spare_command_write),
-    .command_spare(spare_command_spare),
-    .command_slice(spare_command_slice),
-    .command_macro(spare_command_macro),
-    .copy_valid   (copy_valid),
-    .copy_set     (copy_set),
-    .copy_take    (copy_take),
-    .copy_done    (copy_done),
-    .spare_mode   (slice_spare_mode),
-    .spare_macro  (slice_spare_macro),
-    .bank_active  (bank_active),
-    .bank_slice   (bank_slice),
-    .bank_status  (bank_status),
-    .copy_busy    (copy_busy)
+    .clk           (core_clk),
+    .core_rst      (core_rst),
+    .config_rst    (config_rst),
+    .command_write (spare_command_write),
+    .command_spare (spare_command_spare),
+    .command_slice (spare_command_slice),
+    .command_macro (spare_command_macro),
+    .command_accept(copy_start),
+    .copy_valid    (copy_valid),
+    .copy_set      (copy_set),
+    .copy_take     (copy_take),
+    .copy_done     (copy_done),
+    .spare_mode    (slice_spare_mode),
+    .spare_macro   (slice_spare_macro),
+    .bank_active   (bank_active),
+    .bank_slice    (bank_slice),
+    .bank_status   (bank_status),
+    .copy_busy     (copy_busy)
   );
 
   // KEY REGION PORT
+  logic cmd_issue;
+
   ska_dram_port u_dram_port (
     .clk            (core_clk),
     .rst            (core_rst),
@@ -275,7 +288,7 @@ module ska_top
     .fill_valid     (slice_fill_valid),
     .fill_entry     (fill_entry),
     .fill_data      (fill_data),
-    .dram_cmd_valid (dram_cmd_valid),
+    .dram_cmd_valid (cmd_issue),
     .dram_cmd_write (dram_cmd_write),
     .dram_cmd_addr  (dram_cmd_addr),
     .dram_cmd_tag   (dram_cmd_tag),
@@ -286,6 +299,8 @@ module ska_top
     .dram_fill_data (dram_fill_data),
     .credits        (dram_credits)
   );
+
+  assign dram_cmd_valid = cmd_issue & ~core_hold;
 
   // SPARE BANKS
   ska_spare_banks u_spare_banks (
@@ -308,10 +323,19 @@ module ska_top
   logic [7:0] cfg_wdata;
   logic [7:0] cfg_rdata;
 
+  // Ring input retiming. ring_in passes four registers without reset, one more
+  // than the ring reset takes to release, so that the first byte sent after a
+  // release reaches node 0 once it has left reset.
+  logic [3:0][7:0] ring_in_delay;
+
+  always_ff @(posedge ring_clk) begin
+    ring_in_delay <= {ring_in_delay[2:0], ring_in};
+  end
+
   ska_ring_node u_ring_node (
     .ring_clk (ring_clk),
     .ring_rst (ring_rst),
-    .ring_in  (ring_in),
+    .ring_in  (ring_in_delay[3]),
     .ring_out (ring_chain[0]),
     .core_clk (core_clk),
     .core_rst (core_rst),
@@ -333,6 +357,7 @@ module ska_top
     .all_initialised    (all_initialised),
     .range_busy         (range_busy),
     .copy_busy          (copy_busy),
+    .copy_start         (copy_start),
     .scrub_passes       (scrub_passes),
     .bank_status        (bank_status),
     .dram_credits       (dram_credits),

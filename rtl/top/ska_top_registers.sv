@@ -14,6 +14,7 @@ module ska_top_registers (
   input  logic            all_initialised,
   input  logic            range_busy,
   input  logic            copy_busy,
+  input  logic            copy_start,      // the last SPARE_CMD write starts a copy
   input  logic [7:0]      scrub_passes,
   input  logic [1:0][7:0] bank_status,
   input  logic [4:0]      dram_credits,
@@ -87,7 +88,10 @@ module ska_top_registers (
   logic       command_running;
 
   assign named_status    = spare_command[6] ? bank_status[1][6:4] : bank_status[0][6:4];
-  assign command_running = named_status[2] & (named_status[1:0] == spare_command[5:4]);
+  // The spare starts copying a cycle after the start pulse, so an accepted start
+  // sets bit 7 itself to have it in the write's answer.
+  assign command_running = (named_status[2] & (named_status[1:0] == spare_command[5:4]))
+                         | copy_start;
 
   assign spare_command_spare = spare_command[6];
   assign spare_command_slice = spare_command[5:4];

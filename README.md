@@ -13,16 +13,22 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 Both levels are signed off by `signoff`. The slice: run `slice-skew` (the
 databases of `slice-margin` with the useful-skew stage, record "Slice:
 useful skew by the flavour of clock cells") reads SIGNOFF PASS in run
-`slice-skew-signoff`, 27 checks passing, with a setup margin of 0.054 ps
-at SS. The top: `top-eco4` (built on the slice of `slice-skew` with the
-flow's four ECO rounds; record "Top: ECO rounds with global-route
+`slice-skew-signoff`, 27 checks passing, with an estimated setup margin of
+0.054 ps at SS. The top: `top-eco4` (built on the slice of `slice-skew`
+with the flow's four ECO rounds; record "Top: ECO rounds with global-route
 estimates") reads SIGNOFF PASS in run `top-eco4-signoff2`, 29 checks
-passing: setup +5.8 ps at SS, hold +7.1 ps, port skew 31.1 ps, IR drop
-1.80%, DRC, LVS, equiv and levels among them. The top's sign-off times the
-slices through their timing views; flat timing across both levels still
-misses setup by 58.3 ps into slice 3, since the views hold each input's
-setup constraint for an ideal edge (Open items, and the record "Slice: its
-timing view against the slew at its inputs").
+passing: setup +5.8 ps at SS and hold +7.1 ps (estimates), port skew 31.1
+ps, IR drop 1.80%, DRC, LVS, equiv and levels among them. The top's
+sign-off times the slices through their timing views; flat timing across
+both levels still misses setup by an estimated 58.3 ps into slice 3, since
+the views hold each input's setup constraint for an ideal edge (Open
+items, and the record "Slice: its timing view against the slew at its
+inputs").
+
+The SRAM macro `fakeram_256x128` has a typical Liberty view only (1.0 V,
+25 C). The macros are timed from it at every corner, with their own delays
+derated by 1.10 late and 0.90 early, so every setup, hold, flat timing and
+power figure in this file is an estimate.
 
 The RTL is frozen at commit `e1a90fc`; the outlines at freeze are in the
 plan (RTL freeze), with the one change since (the IFT's assertions armed
@@ -34,15 +40,16 @@ Figures come from the RTL of commit `e1a90fc`, with its one change since
 the freeze from runs `slice-rebuild` and `top-eco-signoff` on, and from the
 runs named. The slice that the top build `top-margin` holds is that of run
 `slice-margin`; the run records are in `runs/` under the titles given.
+Figures marked est. rest on the typical SRAM view.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | bench `workload` |
 | key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | bench `latency`, `spare` |
-| slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
-| slice setup and hold slack, routed, sign-off extraction | at least 0 | setup +0.054 ps at SS, hold +5.8 ps (FF); before the useful-skew stage setup -17.8 ps (67 endpoints, TNS -0.38 ns) | `slice-skew-signoff`; `slice-margin-signoff` |
-| top setup slack at placement (slices by their placed views) | at least -50 ps | +3.7 ps | `top-key-mux` (record "Top: first placement") |
-| top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | setup +5.8 ps at SS (TT +166.3, FF +204.4 ps), hold +7.1 ps (FF); after the first ECO round alone setup -90.7 ps and hold -9.2 ps (FF), after the second -27.6 ps, after the third -8.9 ps | `top-eco4-signoff2`; `top-skew-eco1-signoff`, `top-eco-grt-signoff`, `top-eco-grt3-signoff` |
+| slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | est. -4.4 ps | `slice-key-mux` (record "Slice: the cycle 7 path") |
+| slice setup and hold slack, routed, sign-off extraction | at least 0 | est. setup +0.054 ps at SS, hold +5.8 ps (FF); before the useful-skew stage setup -17.8 ps (67 endpoints, TNS -0.38 ns) | `slice-skew-signoff`; `slice-margin-signoff` |
+| top setup slack at placement (slices by their placed views) | at least -50 ps | est. +3.7 ps | `top-key-mux` (record "Top: first placement") |
+| top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | est. setup +5.8 ps at SS (TT +166.3, FF +204.4 ps), hold +7.1 ps (FF); after the first ECO round alone setup -90.7 ps and hold -9.2 ps (FF), after the second -27.6 ps, after the third -8.9 ps | `top-eco4-signoff2`; `top-skew-eco1-signoff`, `top-eco-grt-signoff`, `top-eco-grt3-signoff` |
 | slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,763 synthesised, 35,209 routed | `slice-margin-signoff`, `slice-margin` |
 | top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,675 synthesised, 31,127 routed (the Vt stage's count) | `top-eco4-signoff2`, `top-eco4` |
 | cells, both levels (plan about 111,000) | | 171,963: 4 x 35,209 in the slices the top holds and 31,127 in the top | `slice-skew-signoff`, `top-eco4` |
@@ -50,9 +57,9 @@ runs named. The slice that the top build `top-margin` holds is that of run
 | core_clk skew across both levels | 100 ps | 81.0 ps at SS, 66.2 ps at FF (`top-rebuild`: 122.0 ps at SS) | `top-eco4-flat` (`make check-flat-timing`) |
 | core_clk insertion delay | 595 ps | 550.4 ps at SS, flat (`top-rebuild`: 673.4 ps) | `top-eco4-flat` (`make check-flat-timing`) |
 | static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.38% (VSS) (`slice-skew-signoff`, as in `slice-margin-signoff`), top 1.80% (VDD) and 1.74% (VSS) (`top-eco4-signoff2`, as in `top-eco-grt3-signoff`; 1.80% (VDD) and 1.74% (VSS) in `top-rebuild-eco2-signoff`, 3.61% and 3.52% in `top-margin-signoff`) | |
-| slice power on the workload | | 43.0 mW at TT | `slice-skew-signoff` |
+| slice power on the workload | | est. 43.0 mW at TT | `slice-skew-signoff` |
 | read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, met at placement | `signoff --early` on both levels |
-| flat timing, four contexts | no negative slack | setup -58.3 ps (func, SS, into slice 3; slice 0 -33.3 ps, slice 2 -24.3 ps); hold passes in all four sessions (+5.8 ps at FF) | `top-eco4-flat` (`make check-flat-timing`) |
+| flat timing, four contexts | no negative slack | est. setup -58.3 ps (func, SS, into slice 3; slice 0 -33.3 ps, slice 2 -24.3 ps); hold passes in all four sessions (+5.8 ps at FF) | `top-eco4-flat` (`make check-flat-timing`) |
 | mutants caught, all modules and control | 85% and 70% | slice 90.0% and 90.0% (`slice-margin-signoff`), top 93.3% and 85.0% (`top-margin-signoff`, `top-rebuild-signoff`) | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `signoff run --only coverage` (runs cov_slice, cov_top) |
 | bench on the synthesised and final netlists | every run passes | slice 24 of 24; top 24 of 24 | `slice-margin-signoff`, `top-eco4-signoff2` |
@@ -112,7 +119,9 @@ stage when the content of its inputs changes.
 
 ## Open items
 
-Every miss is on `signoff/pending` with its figure and run.
+Every miss is on `signoff/pending` with its figure and run. Setup, hold,
+flat timing and power figures below rest on the typical SRAM view and are
+estimates.
 
 Slice (`slice-skew`: the databases of `slice-margin` with the useful-skew
 stage; sign-off run `slice-skew-signoff`, 29 minutes on 6 jobs, recorded
