@@ -57,6 +57,7 @@
       "rtl/top/ska_range_sequencer.sv",
       "rtl/top/ska_request_queue.sv",
       "rtl/top/ska_reset_control.sv",
+      "rtl/top/ska_reset_sync.sv",
       "rtl/top/ska_response_merge.sv",
       "rtl/top/ska_scrub_sequencer.sv",
       "rtl/top/ska_spare_banks.sv",

@@ -449,6 +449,27 @@ Changes after the freeze:
        after four cycles, and an assertion fired at the first clocks on random
        state. Arming on the first high cycle alone still failed 48 of the 96 runs
        over both netlists.
+   * - Reset inputs clear their synchronisers asynchronously and are released
+       through them (``ska_reset_sync``). ``req_ready``, ``rsp_valid`` and
+       ``dram_cmd_valid`` are held at 0 from the synchroniser outputs.
+       ``ring_in`` and ``dram_cmd_credit`` pass four registers without reset.
+     - Failing tests: ``req_ready`` stayed 1 for four edges after
+       ``core_rst_n`` fell (three after ``ring_rst_n``) and the requests taken
+       were lost, credits returned in the first three cycles after core reset
+       were lost, and a ring command sent in the first cycle after ring reset
+       was misparsed.
+   * - A bad tag field is written as the codeword of dirty 1 with valid 0, and
+       a field that decodes so is taken as bad.
+     - Failing test: one more flipped bit turned the earlier mark (check bits
+       1:0 inverted) into a good, valid, dirty way for 22 of its 26 bits.
+   * - TAG_UNCORR counts from the fields the op used, a cycle after the tag
+       check.
+     - Failing test: ops that met a bad field through forwarding were not
+       counted.
+   * - The copy sequencer's accept sets bit 7 of SPARE_CMD in the cycle the
+       ring node samples the answer.
+     - Failing test: the answer to a write of 0xA2 that started a copy read
+       0x22.
 
 The slice's core stays the one fixed at the freeze (``floorplan(core)``),
 whatever the cell count of a later synthesis.

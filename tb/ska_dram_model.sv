@@ -32,7 +32,7 @@ module ska_dram_model (
   // SETTINGS
   bit [31:0] base            = 32'h0;
   int        initial_credits = 24;
-  int        credit_delay    = 8;
+  int        credit_start    = 0;   // idle cycles after a release before the first credit
   int        fill_min        = 6;
   int        fill_max        = 30;
   int        write_min       = 2;
@@ -41,7 +41,6 @@ module ska_dram_model (
   bit        withhold        = 0;
   int        let_through     = 0;   // credits still returned while withheld
   bit        check_data      = 1;
-  int        settle_cycles   = 6;   // reset reaches the port registers through the synchroniser
   bit        held_lines [line_t];
   ska_ref_model model = null;
   ska_rng       rng = new(64'd7001);
@@ -54,17 +53,24 @@ module ska_dram_model (
   int       given = 0;
   int       used = 0;
   int       initial_left = 0;
-  int       since_reset = 0;
+  int       since_release = 0;
   int       in_reset = 0;
   int       fills_issued = 0;
   int       writes_issued = 0;
   longint   cycle = 0;
 
+  // The registered outputs are gated by the reset input itself, so that no
+  // credit or fill is seen at an edge where core reset is applied, and the
+  // first credit is on the port as soon as the reset input rises.
+  logic credit_q = 1'b0;
+  logic fill_q   = 1'b0;
+
+  assign cmd_credit = credit_q & rst_n;
+  assign fill_valid = fill_q & rst_n;
+
   initial begin
-    cmd_credit = 1'b0;
-    fill_valid = 1'b0;
-    fill_tag   = 8'h0;
-    fill_data  = '0;
+    fill_tag  = 8'h0;
+    fill_data = '0;
   end
 
   function automatic int held();
@@ -169,23 +175,18 @@ module ska_dram_model (
         credit_due.delete();
       end
       in_reset++;
-      if (cmd_valid) begin
-        if (in_reset > settle_cycles)
-          fail("dram_cmd_valid during core reset");
-        else if (cmd_write)
-          region_lines[line_t'(cmd_addr - base)] = clear_top_bits(cmd_data);
-      end
+      if (cmd_valid)
+        fail("dram_cmd_valid during core reset");
       given = 0;
       used = 0;
       initial_left = initial_credits;
-      since_reset = 0;
-      cmd_credit <= 1'b0;
-      fill_valid <= 1'b0;
-      fill_tag   <= rng.next();
-      fill_data  <= noise();
+      since_release = 0;
+      fill_q    <= 1'b0;
+      fill_tag  <= rng.next();
+      fill_data <= noise();
     end else begin
       in_reset = 0;
-      since_reset++;
+      since_release++;
       if (cmd_valid)
         take_command();
 
@@ -196,36 +197,38 @@ module ska_dram_model (
           eligible.push_back(i);
       if (eligible.size() > 0) begin
         pick = eligible[rng.range(0, eligible.size() - 1)];
-        fill_valid <= 1'b1;
-        fill_tag   <= pending[pick].tag;
-        fill_data  <= junk_top_bits(pending[pick].data);
+        fill_q    <= 1'b1;
+        fill_tag  <= pending[pick].tag;
+        fill_data <= junk_top_bits(pending[pick].data);
         credit_due.push_back(cycle + rng.range(0, 3));
         returned_q.push_back(pending[pick].line);
         pending.delete(pick);
       end else begin
-        fill_valid <= 1'b0;
-        fill_tag   <= rng.next();
-        fill_data  <= noise();
+        fill_q    <= 1'b0;
+        fill_tag  <= rng.next();
+        fill_data <= noise();
       end
-
-      // credits, one a cycle
-      if (since_reset > credit_delay && initial_left > 0) begin
-        pulse = 1;
-        initial_left--;
-      end else if (!withhold || let_through > 0) begin
-        for (int i = 0; i < credit_due.size(); i++)
-          if (credit_due[i] <= cycle) begin
-            pulse = 1;
-            credit_due.delete(i);
-            break;
-          end
-        if (pulse && withhold)
-          let_through--;
-      end
-      if (pulse)
-        given++;
-      cmd_credit <= pulse;
     end
+
+    // credits, one a cycle
+    // The pulse set here is sampled at the next edge. Set in the last cycle of
+    // a reset, it is the credit of the first cycle after the release.
+    if (since_release >= credit_start && initial_left > 0) begin
+      pulse = 1;
+      initial_left--;
+    end else if (rst_n && (!withhold || let_through > 0)) begin
+      for (int i = 0; i < credit_due.size(); i++)
+        if (credit_due[i] <= cycle) begin
+          pulse = 1;
+          credit_due.delete(i);
+          break;
+        end
+      if (pulse && withhold)
+        let_through--;
+    end
+    if (pulse)
+      given++;
+    credit_q <= pulse;
   end
 
 endmodule

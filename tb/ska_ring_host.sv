@@ -7,52 +7,62 @@ module ska_ring_host (
 
   import ska_ref_pkg::*;
 
-  bit [23:0] packets [$];
-  bit [23:0] partial = 24'h0;
-  int        count = 0;
-  int        settle = 0;
-  bit        waiting = 0;
-  bit        busy = 0;
-  bit        abort = 0;
-  int        timeout_cycles = 4000;
-  int        last_cycles = 0;     // ring cycles of the last transaction
-  longint    cycle = 0;
-  longint    abort_cycle = -100;
-  ska_rng    rng = new(64'd5003);
-  bit        trace = 0;
+  bit [23:0]  packets [$];
+  bit [23:0]  partial = 24'h0;
+  int         count = 0;
+  bit         waiting = 0;
+  bit         busy = 0;
+  bit         abort = 0;
+  int         timeout_cycles = 4000;
+  int         last_cycles = 0;       // ring cycles of the last transaction
+  longint     cycle = 0;
+  longint     release_cycle = 0;     // first edge after ring reset was released
+  longint     first_byte_cycle = 0;  // edge that sampled the first byte of the last command
+  bit         header_pending = 0;
+  bit         in_reset = 1;
+  logic [7:0] send_byte = 8'h00;
+  ska_rng     rng = new(64'd5003);
+  bit         trace = 0;
 
-  initial ring_in = 8'h00;
+  // The host sends 0x00 whenever ring reset is applied.
+  assign ring_in = rst_n ? send_byte : 8'h00;
 
   // MONITOR
   always @(posedge clk) begin
     cycle++;
-    if (abort)
-      abort_cycle = cycle;
     if (!rst_n) begin
       count = 0;
-      settle = 0;
       packets.delete();
-    end else if (settle < 4) begin
-      settle++;
-    end else if (count == 0) begin
-      if (ring_out[7]) begin
-        partial[23:16] = ring_out;
-        count = 1;
-      end
-    end else if (count == 1) begin
-      partial[15:8] = ring_out;
-      count = 2;
+      in_reset = 1;
     end else begin
-      partial[7:0] = ring_out;
-      count = 0;
-      if (trace)
-        $display("ring %0d: packet %06h", cycle, partial);
-      // A response that completes while its transaction is being given up, before
-      // the ring reset has passed its synchroniser, belongs to that transaction.
-      if (!waiting && cycle - abort_cycle > 12)
-        fail($sformatf("ring packet %06h with no transaction outstanding", partial));
-      if (waiting)
-        packets.push_back(partial);
+      if (in_reset)
+        release_cycle = cycle;
+      in_reset = 0;
+      if (header_pending && ring_in[7]) begin
+        first_byte_cycle = cycle;
+        header_pending = 0;
+      end
+
+      if (count == 0) begin
+        if (ring_out[7]) begin
+          partial[23:16] = ring_out;
+          count = 1;
+        end else if (ring_out != 8'h00) begin
+          fail($sformatf("ring_out carries %02h outside a packet", ring_out));
+        end
+      end else if (count == 1) begin
+        partial[15:8] = ring_out;
+        count = 2;
+      end else begin
+        partial[7:0] = ring_out;
+        count = 0;
+        if (trace)
+          $display("ring %0d: packet %06h", cycle, partial);
+        if (waiting)
+          packets.push_back(partial);
+        else
+          fail($sformatf("ring packet %06h with no transaction outstanding", partial));
+      end
     end
   end
 
@@ -75,12 +85,15 @@ module ska_ring_host (
     bytes[0] = b0;
     bytes[1] = b1;
     bytes[2] = b2;
+    // Bytes change on the falling edge, half a cycle from the edge that samples them.
     for (int i = 0; i < 3; i++) begin
-      @(posedge clk);
-      ring_in <= (rst_n && !abort) ? bytes[i] : 8'h00;
+      @(negedge clk);
+      if (i == 0)
+        header_pending = !abort;
+      send_byte = abort ? 8'h00 : bytes[i];
     end
-    @(posedge clk);
-    ring_in <= 8'h00;
+    @(negedge clk);
+    send_byte = 8'h00;
     n = 0;
     while (packets.size() == 0 && !abort && n < timeout_cycles) begin
       @(posedge clk);

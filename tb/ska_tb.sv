@@ -2,16 +2,22 @@ module ska_tb;
 
   import ska_ref_pkg::*;
 
-  localparam int RESET_SETTLE = 6;    // core cycles for a reset edge to reach the port registers
-  localparam int RING_SETTLE  = 10;
   localparam int INIT_CYCLES  = 256;
 
   // CLOCKS AND RESETS
   real  period_ns = 1.0;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // Both resets fall just after time 0, so that the reset synchronisers see
+  // an edge even when the flops start from random values.
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -132,12 +138,13 @@ module ska_tb;
 
   // port rules
   int       core_reset_age = 0;
-  int       ring_reset_age = 0;
   longint   core_release = 0;
-  // The port registers hold random values from power-on until the first core
-  // reset has reached them (RESET_SETTLE cycles); the bench reads no output
-  // before that.
+  // The outputs are unknown until core reset is first applied, so the bench
+  // reads none of them before that edge.
   bit       port_settled = 0;
+  bit       offer_in_reset = 0;    // keep offering the request in hand through a core reset
+  int       accept_streak = 0;     // consecutive cycles with a request accepted
+  int       pulse_edges = 2;       // width of the shortest reset pulses, in edges
   bit       range_open = 0;
   longint   range_accept = 0;
   int       range_tag = 0;
@@ -181,11 +188,18 @@ module ska_tb;
 
   function automatic void drop_outstanding();
     model.core_reset();
-    foreach (tag_busy[t])
+    foreach (tag_busy[t]) begin
       tag_busy[t] = 0;
-    presenting = 0;
-    have_next = 0;
-    send_q.delete();
+      id_of_tag[t] = -1;
+    end
+    if (offer_in_reset && presenting) begin
+      tag_busy[present_tag] = 1;
+      id_of_tag[present_tag] = current.id;
+    end else begin
+      presenting = 0;
+      have_next = 0;
+      send_q.delete();
+    end
     range_open = 0;
     dropped_by_reset = 1;
   endfunction
@@ -218,7 +232,7 @@ module ska_tb;
     // resets
     if (!core_rst_n) begin
       core_reset_age++;
-      if (core_reset_age == RESET_SETTLE) begin
+      if (core_reset_age == 1) begin
         drop_outstanding();
         port_settled = 1;
       end
@@ -228,20 +242,20 @@ module ska_tb;
       first_ready_cycle = 0;
       slot_parity = '{-1, -1, -1, -1};
     end
-    if (!ring_rst_n)
-      ring_reset_age++;
-    else
-      ring_reset_age = 0;
 
     // responses
     if (rsp_valid && port_settled) begin
-      if (!core_rst_n && core_reset_age > RESET_SETTLE)
+      if (!core_rst_n)
         fail("rsp_valid during core reset");
       else
         take_response();
     end
 
     // acceptance
+    if (presenting && req_valid && req_ready)
+      accept_streak++;
+    else
+      accept_streak = 0;
     if (presenting && req_valid && req_ready) begin
       if (range_open)
         fail($sformatf("request accepted while the range set with tag %0d is outstanding", range_tag));
@@ -264,12 +278,12 @@ module ska_tb;
 
     // req_ready rules
     if (req_ready && port_settled) begin
-      if (!core_rst_n && core_reset_age > RESET_SETTLE)
+      if (!core_rst_n)
         fail("req_ready during core reset");
       if (core_rst_n && cycle - core_release <= INIT_CYCLES)
         fail($sformatf("req_ready %0d cycles after core reset, before the macros can be initialised",
                        cycle - core_release));
-      if (!ring_rst_n && ring_reset_age > RING_SETTLE)
+      if (!ring_rst_n)
         fail("req_ready during ring reset");
       if (!ctrl[0] && !ctrl_pending && cycle > ctrl_cycle + 4)
         fail("req_ready while CTRL.ENABLE is 0");
@@ -289,7 +303,7 @@ module ska_tb;
     end
 
     // next request
-    if (!core_rst_n) begin
+    if (!core_rst_n && !offer_in_reset) begin
       if (presenting) begin
         tag_busy[present_tag] = 0;
         id_of_tag[present_tag] = -1;
@@ -328,6 +342,7 @@ module ska_tb;
   initial begin
     void'($value$plusargs("max_cycles=%d", max_cycles));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("pulse_edges=%d", pulse_edges));
     u_ring.trace = trace;
     wait (cycle >= max_cycles);
     fail("watchdog: run too long");
@@ -616,10 +631,14 @@ module ska_tb;
   endtask
 
   // RESETS
+  // Reset inputs change a quarter period after a rising edge, never at one.
+  // A change that a task makes at an edge is already seen by the flops of
+  // that edge in a Verilator build, a cycle earlier than in other simulators.
   task automatic power_on_reset();
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
-    ring_rst_n <= 1'b0;
+    #(period_ns * 0.25);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     u_ring.abort = 1;
     tick(24);
     ctrl = 2'b00;
@@ -629,21 +648,54 @@ module ska_tb;
     #1.1 ring_rst_n = 1'b1;
     u_ring.abort = 0;
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    #(period_ns * 0.25);
+    core_rst_n = 1'b1;
     tick(2);
     dropped_by_reset = 0;
-    repeat (8) @(posedge ring_clk);
   endtask
 
   task automatic core_reset(int length = 12);
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    #(period_ns * 0.25);
+    core_rst_n = 1'b0;
     tick(length);
     shadow.reset();
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    #(period_ns * 0.25);
+    core_rst_n = 1'b1;
     tick(2);
     dropped_by_reset = 0;
+  endtask
+
+  // Returns at a falling edge once a request has been accepted in each of the
+  // last n cycles and the next rising edge will accept another.
+  task automatic wait_streak(int n, int limit = 5000);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!(accept_streak >= n && presenting && req_valid && req_ready) && waited < limit);
+    if (waited >= limit)
+      fail("bench: no run of accepted requests to put a reset into");
+  endtask
+
+  // Holds ring reset over low_edges ring_clk edges and sends a command whose
+  // first byte is sampled at the first edge after the release.
+  task automatic ring_command_at_release(int low_edges, bit [7:0] b0, bit [7:0] b1, bit [7:0] b2,
+                                         output bit [23:0] response, output bit ok);
+    while (ring_taken)
+      @(posedge ring_clk);
+    ring_taken = 1;
+    @(posedge ring_clk);
+    #1.3 ring_rst_n = 1'b0;
+    repeat (low_edges) @(posedge ring_clk);
+    #0.9 ring_rst_n = 1'b1;
+    u_ring.transact(b0, b1, b2, response, ok);
+    if (u_ring.first_byte_cycle != u_ring.release_cycle)
+      fail($sformatf("bench: first byte sampled at ring edge %0d, ring reset released at %0d",
+                     u_ring.first_byte_cycle, u_ring.release_cycle));
+    ring_taken = 0;
   endtask
 
   task automatic start_run(bit [31:0] base, bit scrub = 0, bit [7:0] interval = 8'h0);
@@ -2492,6 +2544,92 @@ module ska_tb;
       w = new_frame(2'(s), set);
       sop(OP_FETCH, access_key(w), w);
     end
+
+    start_case("E12", "TAG_UNCORR counts every op that reads a set while it holds a bad field, forwarded or not");
+    // A fetch of a dirty line A with an uncorrectable data word marks its field
+    // bad, and a miss in the same set follows it by k cycles, close enough for
+    // the mark to reach it by forwarding. Then hits on a clean line D of the
+    // set, each writing the tag word, follow each other by k cycles.
+    core_reset();
+    wait_ready();
+    for (int k = 1; k <= 8; k++) begin
+      int s;
+      int id_a;
+      int id_b;
+      int ids [$];
+      frame_t a;
+      frame_t b;
+      frame_t d;
+      s = k % 4;
+      set = 8'h78 + 8'(k);
+      a = new_frame(2'(s), set, 3);
+      sop(OP_STORE, {4'd0, 3'(rng.next())}, a);
+      d = new_frame(2'(s), set, 1);
+      sop(OP_FETCH, deny_key(d), d);
+      f = frame_in(line_of(a));
+      if (f == a)
+        f = a ^ 32'h1;
+      arm_injection(s, shadow.lookup(a) + 1, 1'b1, 7 * f[3:0] + 2, 7 * ((f[3:0] + 1) % 16) + 6);
+      sop(OP_SETKEY, ~model.key_now(f), f);
+      expect_disarmed(s, shadow.lookup(a) + 1, 1'b1);
+      clear_counters(s);
+
+      b = new_frame(2'(s), set);
+      drain();
+      u_dram.log_q.delete();
+      id_a = send(OP_FETCH, access_key(a), a, 0, 1'b1);
+      id_b = send(OP_FETCH, access_key(b), b, k - 1, 1'b1);
+      wait_answered(id_a);
+      wait_answered(id_b);
+      tick(20);
+      if (accepted_at.exists(id_b) && accepted_at[id_b] - accepted_at[id_a] != k)
+        fail($sformatf("bench: the miss was accepted %0d cycles after the fetch of A, not %0d",
+                       accepted_at[id_b] - accepted_at[id_a], k));
+      if (u_dram.log_q.size() != 0)
+        fail($sformatf("%0d key region commands for a miss beside a field marked bad", u_dram.log_q.size()));
+      shadow.uncorrectable_data(a);
+      model.lose_line(line_of(a));
+      expect_counters(s, 0, 1, 0, 1);
+
+      clear_counters(s);
+      ids.delete();
+      for (int n = 0; n < 4; n++)
+        ids.push_back(send(OP_FETCH, {4'd0, 3'(rng.next())}, frame_in(line_of(d)), n == 0 ? 0 : k - 1));
+      drain();
+      for (int n = 1; n < 4; n++)
+        if (accepted_at[ids[n]] - accepted_at[ids[n - 1]] != k)
+          fail($sformatf("bench: hits accepted %0d cycles apart, not %0d",
+                         accepted_at[ids[n]] - accepted_at[ids[n - 1]], k));
+      shadow_replay(ids);
+      expect_counters(s, 0, 4, 0, 0);
+      clear_counters(s);
+    end
+
+    // The scrub op of way 0 marks the dirty line bad, and those of ways 1 to 3
+    // read the set right after it.
+    core_reset();
+    wait_ready();
+    set = 8'hC8;
+    x = new_frame(2'd2, set, 3);
+    sop(OP_STORE, {4'd0, 3'(rng.next())}, x);
+    f = frame_in(line_of(x));
+    if (f == x)
+      f = x ^ 32'h1;
+    arm_injection(2, shadow.lookup(x) + 1, 1'b1, 7 * f[3:0] + 2, 7 * ((f[3:0] + 1) % 16) + 6);
+    sop(OP_SETKEY, ~model.key_now(f), f);
+    expect_disarmed(2, shadow.lookup(x) + 1, 1'b1);
+    expect_counters(2, 0, 0, 0, 0);
+    set_ctrl(1'b1, 1'b1);
+    wait_scrub_passes(1);
+    set_ctrl(1'b0, 1'b1);
+    model.lose_line(line_of(x));
+    shadow.mark_bad(2'd2, set, 0);
+    expect_counters(2, 0, 3, 0, 1);
+    for (int s = 0; s < 4; s++)
+      if (s != 2)
+        expect_counters(s, 0, 0, 0, 0);
+    sop(OP_FETCH, access_key(x), x);
+    expect_counters(2, 0, 4, 0, 1);
     print_latency_figure();
   endtask
 
@@ -2581,15 +2719,16 @@ module ska_tb;
       set_ctrl(1'b1, 1'b1);
       wait_scrub_passes(1);
       set_ctrl(1'b0, 1'b1);
-      // scrub ops of the other ways of the set also read the bad field
+      // the scrub ops of ways 1 to 3 read the set after way 0 is marked bad
       for (int s = 0; s < 4; s++) begin
         line_t bad;
         bit [7:0] tag_uncorr;
         bad = {mb, 4'(s)};
         expect_reg(s + 1, 8'h03, 8'h01, 8'hFF, "DATA_UNCORR after the scrub pass");
         reg_read(s + 1, 8'h01, tag_uncorr);
-        if (tag_uncorr > 3)
-          fail($sformatf("slice %0d TAG_UNCORR is %0d after one scrub pass over one bad field", s, tag_uncorr));
+        if (tag_uncorr != 3)
+          fail($sformatf("slice %0d TAG_UNCORR is %0d after one scrub pass over one bad field, expected 3",
+                         s, tag_uncorr));
         model.lose_line(bad);
         shadow.mark_bad(2'(s), 8'hF8, 0);
         f = frame_in(bad);
@@ -2599,6 +2738,61 @@ module ska_tb;
         hit = frame_in({mb, 4'(4 + s)});
         expect_hit(OP_FETCH, access_key(hit), hit);
       end
+    end
+
+    start_case("B4", "a single-bit error at every bit of a field marked bad, in slices 1 and 3");
+    // A field holds line A until two flipped tag bits make it uncorrectable,
+    // and the next set key to line B writes it back marked bad. Then one more
+    // bit of the mark is flipped, and A, the line that the mark's tag bits
+    // name and other lines of the set must still miss with status 2. The mark
+    // is made again before each bit, with alternating pairs so that the tag
+    // it holds never returns to A's.
+    core_reset();
+    wait_ready();
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [1:0] s;
+      bit [7:0] set;
+      int field;
+      frame_t a;
+      frame_t b;
+      frame_t named;
+      bit [17:0] tag_held;
+      int pairs [2][2];
+      s = pass == 0 ? 2'd1 : 2'd3;
+      field = pass == 0 ? 0 : 2;
+      set = 8'h70 + 8'(s);
+      pairs = '{'{2, 9}, '{2, 13}};
+      for (int k = 0; k <= field || k < 2; k++) begin
+        lines[k] = new_frame(s, set);
+        sop(OP_SETKEY, 7'(rng.next()), lines[k]);
+      end
+      a = lines[field];
+      b = lines[field == 0 ? 1 : 0];
+      if (shadow.lookup(a) != field)
+        fail($sformatf("bench: A is in way %0d, not %0d", shadow.lookup(a), field));
+      tag_held = tag_of(a);
+      for (int j = 0; j < 26; j++) begin
+        arm_injection(s, 0, 1'b1, 32 * field + pairs[j % 2][0], 32 * field + pairs[j % 2][1]);
+        sop(OP_SETKEY, 7'(rng.next()), frame_in(line_of(b)));
+        expect_disarmed(s, 0, 1'b1);
+        tag_held ^= (18'h1 << pairs[j % 2][0]) ^ (18'h1 << pairs[j % 2][1]);
+        sop(OP_SETKEY, 7'(rng.next()), frame_in(line_of(b)));
+        if (j == 0) begin
+          model.lose_line(line_of(a));
+          shadow.mark_bad(s, set, field);
+        end
+        arm_injection(s, 0, 1'b0, 32 * field + j);
+        sop(OP_SETKEY, 7'(rng.next()), frame_in(line_of(b)));
+        expect_disarmed(s, 0, 1'b0);
+        named = make_frame(tag_held, set, s, 4'(rng.next()));
+        sop(OP_FETCH, access_key(a), a);
+        sop(OP_FETCH, access_key(named), named);
+        f = new_frame(s, set);
+        sop(OP_STORE, access_key(f), f);
+        f = new_frame(s, set);
+        sop(OP_FETCH, access_key(f), f);
+      end
+      clear_counters(s);
     end
     print_latency_figure();
   endtask
@@ -2625,6 +2819,27 @@ module ska_tb;
     int ids [$];
     int order [256];
     bit [7:0] value;
+    start_case("SP1", "SPARE_CMD answers a write with the value it then reads");
+    // Every write is answered with bit 7 as a read would show it: set for the
+    // accepted command, and for an ignored one that names the spare and slice
+    // of the copy under way.
+    start_run(32'h2468_ACE1);
+    copy_running = 1;
+    expect_write(0, 8'h08, 8'hA2, 8'hA2, 8'hF7);
+    expect_write(0, 8'h08, 8'hA4, 8'hA4, 8'hF7);
+    expect_reg(0, 8'h09, 8'h62, 8'hFF, "SPARE0 while the copy runs");
+    expect_write(0, 8'h08, 8'h94, 8'h14, 8'hF7);
+    expect_write(0, 8'h08, 8'hC5, 8'h45, 8'hF7);
+    poll_reg(0, 8'h09, 8'hA2, 8'hFF, 20000, "SPARE0 after the copy");
+    copy_running = 0;
+    expect_reg(0, 8'h08, 8'h45, 8'hF7, "SPARE_CMD after the copy");
+    expect_reg(0, 8'h0A, 8'h00, 8'hFF, "SPARE1 after a command with a macro code above 4");
+    expect_write(0, 8'h08, 8'hA1, 8'h21, 8'hF7);
+    expect_write(0, 8'h08, 8'hE3, 8'h63, 8'hF7);
+    tick(600);
+    expect_reg(0, 8'h09, 8'hA2, 8'hFF, "SPARE0 after commands for a mapped spare and a mapped slice");
+    expect_reg(0, 8'h0A, 8'h00, 8'hFF, "SPARE1 after a command for a slice already in a spare");
+
     start_case("SP0", "setup: ways 0 and 1 valid in every set of slice 2");
     start_run(32'h2468_ACE1);
     u_dram.fill_min = 4;
@@ -2655,7 +2870,7 @@ module ska_tb;
     end
     ids.delete();
     copy_running = 1;
-    expect_write(0, 8'h08, 8'hA3, 8'h23, 8'h7F);
+    expect_write(0, 8'h08, 8'hA3, 8'hA3, 8'hF7);
     expect_reg(0, 8'h08, 8'hA3, 8'hFF, "SPARE_CMD while the copy runs");
     live++;
     fork
@@ -2679,7 +2894,7 @@ module ska_tb;
     reg_read(0, 8'h02, value);
     if (!value[2] && copy_running)
       $display("R10: STATUS %02h shows no copy", value);
-    expect_write(0, 8'h08, 8'h90, 8'h10, 8'h77);
+    expect_write(0, 8'h08, 8'h90, 8'h10, 8'hF7);
     poll_reg(0, 8'h09, 8'hA3, 8'hFF, 40000, "SPARE0 after the copy");
     while (live > 0)
       @(posedge core_clk);
@@ -2706,16 +2921,16 @@ module ska_tb;
     print_latency_figure();
 
     start_case("SP2", "a command for a slice already in a spare, or for a mapped spare, is ignored");
-    expect_write(0, 8'h08, 8'hE1, 8'h61, 8'h77);
+    expect_write(0, 8'h08, 8'hE1, 8'h61, 8'hF7);
     tick(800);
     expect_reg(0, 8'h0A, 8'h00, 8'hFF, "SPARE1 after a command for a slice already in a spare");
     expect_reg(0, 8'h02, 8'h01, 8'h07, "STATUS");
-    expect_write(0, 8'h08, 8'hB4, 8'h34, 8'h77);
+    expect_write(0, 8'h08, 8'hB4, 8'h34, 8'hF7);
     tick(800);
     expect_reg(0, 8'h09, 8'hA3, 8'hFF, "SPARE0 after a command for the mapped spare");
     expect_reg(4, 8'h07, 8'h01, 8'h07, "slice 3 STATUS");
     for (int m = 5; m < 8; m++) begin
-      expect_write(0, 8'h08, 8'hC0 | 8'(m), 8'h40 | 8'(m), 8'h77);
+      expect_write(0, 8'h08, 8'hC0 | 8'(m), 8'h40 | 8'(m), 8'hF7);
       tick(600);
       expect_reg(0, 8'h0A, 8'h00, 8'hFF, "SPARE1 after a command with a macro code above 4");
       expect_reg(1, 8'h07, 8'h01, 8'h07, "slice 0 STATUS after a command with a macro code above 4");
@@ -2743,7 +2958,7 @@ module ska_tb;
       end
       expect_disarmed(1, 4, 1'b0);
       clear_counters(1);
-      expect_write(0, 8'h08, 8'hD0, 8'h50, 8'h7F);
+      expect_write(0, 8'h08, 8'hD0, 8'hD0, 8'hF7);
       copy_running = 1;
       poll_reg(0, 8'h0A, 8'h90, 8'hFF, 20000, "SPARE1 after the copy");
       copy_running = 0;
@@ -2824,6 +3039,7 @@ module ska_tb;
     frame_t f;
     frame_t kept [$];
     line_t  lines [$];
+    line_t  hot [$];
     bit [31:0] base;
     bit [7:0] value;
     longint ring_done;
@@ -2849,12 +3065,26 @@ module ska_tb;
     end
     drain();
     copy_running = 1;
-    expect_write(0, 8'h08, 8'hB2, 8'h32, 8'h7F);
+    expect_write(0, 8'h08, 8'hB2, 8'hB2, 8'hF7);
     poll_reg(0, 8'h09, 8'hB2, 8'hFF, 20000, "SPARE0 after the copy");
     copy_running = 0;
     reg_set(3, 8'h05, 8'h21);
     reg_set(3, 8'h06, 8'h42);
-    f = new_frame(2'd1, 8'hE0, 4);
+    // The injection names data way 0, so the line goes to a set that no line
+    // of the warm-up traffic took.
+    begin
+      bit [7:0] empty_set;
+      bit       taken;
+      empty_set = 8'hE0;
+      do begin
+        taken = 0;
+        foreach (lines[i])
+          taken |= lines[i][1:0] == 2'd1 && lines[i][9:2] == empty_set;
+        if (taken)
+          empty_set++;
+      end while (taken);
+      f = new_frame(2'd1, empty_set, 4);
+    end
     sop(OP_FETCH, deny_key(f), f);
     arm_injection(1, 1, 1'b0, 9);
     sop(OP_SETKEY, ~model.key_now(f ^ 32'h1), f ^ 32'h1);
@@ -2886,13 +3116,15 @@ module ska_tb;
     join_none
     @(posedge core_clk);
     stop_traffic = 1;
-    core_rst_n <= 1'b0;
+    #(period_ns * 0.25);
+    core_rst_n = 1'b0;
     tick(60);
     shadow.reset();
     f = new_frame(2'd3, 8'h20, 0);
     id = send(OP_FETCH, access_key(f), f);
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    #(period_ns * 0.25);
+    core_rst_n = 1'b1;
     tick(2);
     dropped_by_reset = 0;
     wait_answered(id);
@@ -2945,14 +3177,14 @@ module ska_tb;
     drain();
 
     start_case("R6d", "a copy in progress is abandoned by a core reset");
-    expect_write(0, 8'h08, 8'hC4, 8'h44, 8'h7F);
+    expect_write(0, 8'h08, 8'hC4, 8'hC4, 8'hF7);
     tick(40);
     core_reset();
     wait_ready();
     expect_reg(0, 8'h0A, 8'h00, 8'hC0, "SPARE1 after the abandoned copy");
     expect_reg(0, 8'h02, 8'h01, 8'h07, "STATUS after the abandoned copy");
     expect_reg(1, 8'h07, 8'h01, 8'h07, "slice 0 STATUS after the abandoned copy");
-    expect_write(0, 8'h08, 8'hC4, 8'h44, 8'h7F);
+    expect_write(0, 8'h08, 8'hC4, 8'hC4, 8'hF7);
     copy_running = 1;
     poll_reg(0, 8'h0A, 8'h84, 8'hFF, 20000, "SPARE1 after the second copy");
     copy_running = 0;
@@ -2997,6 +3229,128 @@ module ska_tb;
       reg_set(s + 1, 8'h05, 8'h00);
       wait_ready();
     end
+
+    start_case("R6g", "core reset falls while a request is accepted in every cycle");
+    // The request in hand stays offered through the reset and must be the
+    // first one taken after it. The reset falls 0.1 or 0.6 of a cycle after
+    // the edge. Sixteen lines, refilled after each reset, keep the stream
+    // mostly hits.
+    for (int i = 0; i < 16; i++)
+      hot.push_back(lines[i]);
+    set_ctrl(1'b1, 1'b1);
+    offer_in_reset = 1;
+    for (int round = 0; round < 4; round++) begin
+      int held_id;
+      stop_traffic = 0;
+      live++;
+      fork
+        begin
+          traffic(hot, 100000, 1);
+          live--;
+        end
+      join_none
+      tick(300);
+      wait_streak(4);
+      @(posedge core_clk);
+      #(period_ns * (round % 2 == 0 ? 0.1 : 0.6));
+      core_rst_n = 1'b0;
+      @(negedge core_clk);
+      held_id = presenting ? current.id : -1;
+      tick(10 + round);
+      stop_traffic = 1;
+      while (live > 0)
+        @(posedge core_clk);
+      shadow.reset();
+      @(posedge core_clk);
+      #(period_ns * 0.25);
+      core_rst_n = 1'b1;
+      wait_ready();
+      drain();
+      if (held_id < 0)
+        fail("bench: no request was offered through the reset");
+      else if (!accepted_at.exists(held_id) || accepted_at[held_id] != first_ready_cycle)
+        fail($sformatf("the request offered through the reset was not the first taken after it (req_ready rose in cycle %0d)",
+                       first_ready_cycle));
+    end
+    offer_in_reset = 0;
+
+    start_case("R6h", "credits returned from the first cycle after a core reset all count");
+    set_ctrl(1'b0, 1'b1);
+    for (int start = 0; start < 2; start++) begin
+      u_dram.initial_credits = 26;
+      u_dram.credit_start = start;
+      core_reset(12);
+      tick(60);
+      expect_reg(0, 8'h0B, 8'd26, 8'hFF, $sformatf("DRAM_CREDITS after 26 credits from cycle %0d after the release",
+                                                   start + 1));
+    end
+    // a pool of one credit, returned in the first cycle, serves a miss
+    u_dram.initial_credits = 1;
+    u_dram.credit_start = 0;
+    core_reset(12);
+    wait_ready();
+    expect_reg(0, 8'h0B, 8'd1, 8'hFF, "DRAM_CREDITS after one credit in the first cycle after the release");
+    f = new_frame(2'd1, 8'h44);
+    id = send(OP_FETCH, access_key(f), f);
+    wait_answered(id, 2000);
+    drain();
+    tick(40);
+    expect_reg(0, 8'h0B, 8'd1, 8'hFF, "DRAM_CREDITS after the miss served with one credit");
+    u_dram.initial_credits = 24;
+    core_reset();
+    wait_ready();
+    expect_reg(0, 8'h0B, 8'd24, 8'hFF, "DRAM_CREDITS");
+
+    start_case("R6i", "a core reset over two edges during traffic and a ring read");
+    set_ctrl(1'b1, 1'b1);
+    offer_in_reset = 1;
+    for (int round = 0; round < 4; round++) begin
+      int held_id;
+      stop_traffic = 0;
+      live += 2;
+      fork
+        begin
+          traffic(hot, 100000, 1);
+          live--;
+        end
+        begin
+          tick(200 + 30 * round);
+          reg_read(0, 8'h05, value);
+          if (value != base[15:8])
+            fail($sformatf("a ring read held through a short core reset returned %02h", value));
+          live--;
+        end
+      join_none
+      tick(220 + 30 * round);
+      wait_streak(3);
+      @(posedge core_clk);
+      #(period_ns * 0.25);
+      core_rst_n = 1'b0;
+      @(negedge core_clk);
+      held_id = presenting ? current.id : -1;
+      repeat (pulse_edges) @(posedge core_clk);
+      #(period_ns * 0.25);
+      core_rst_n = 1'b1;
+      shadow.reset();
+      stop_traffic = 1;
+      while (live > 0)
+        @(posedge core_clk);
+      wait_ready();
+      drain();
+      if (held_id < 0)
+        fail("bench: no request was offered through the reset");
+      else if (!accepted_at.exists(held_id) || accepted_at[held_id] != first_ready_cycle)
+        fail("the request offered through a short core reset was not the first taken after it");
+      expect_reg(0, 8'h00, 8'h03, 8'h03, "CTRL after a short core reset");
+      expect_reg(0, 8'h09, 8'hB2, 8'hFF, "SPARE0 after a short core reset");
+      expect_reg(0, 8'h0B, 8'(u_dram.held()), 8'hFF, "DRAM_CREDITS after a short core reset");
+      for (int s = 0; s < 4; s++)
+        expect_reg(s + 1, 8'h08, 8'h00, 8'hFF, "IFT_USED after a short core reset");
+    end
+    offer_in_reset = 0;
+    stop_traffic = 0;
+    traffic(lines, 600, 3);
+    drain();
     print_latency_figure();
   endtask
 
@@ -3012,7 +3366,6 @@ module ska_tb;
     while (u_ring.busy)
       @(posedge ring_clk);
     u_ring.abort = 0;
-    repeat (6) @(posedge ring_clk);
   endtask
 
   task automatic run_ring_reset();
@@ -3082,6 +3435,77 @@ module ska_tb;
     expect_reg(0, 8'h0B, 8'(u_dram.held()), 8'hFF, "DRAM_CREDITS");
     stop_traffic = 0;
     traffic(lines, 500, 3);
+    drain();
+
+    start_case("RR3", "ring reset falls while a request is accepted in every cycle");
+    for (int round = 0; round < 4; round++) begin
+      stop_traffic = 0;
+      live++;
+      fork
+        begin
+          traffic(lines, 100000, 1);
+          live--;
+        end
+      join_none
+      tick(200);
+      wait_streak(4);
+      @(posedge core_clk);
+      #(period_ns * (round % 2 == 0 ? 0.1 : 0.6));
+      ring_rst_n = 1'b0;
+      repeat (6 + round) @(posedge ring_clk);
+      #0.9 ring_rst_n = 1'b1;
+      tick(100);
+      stop_traffic = 1;
+      while (live > 0)
+        @(posedge core_clk);
+      drain();
+    end
+
+    start_case("RR4", "a command sent in the first ring cycle after a ring reset, at every node");
+    for (int node = 0; node < 5; node++)
+      for (int write = 1; write >= 0; write--) begin
+        bit [7:0] addr;
+        bit [7:0] data;
+        bit [7:0] expected_value;
+        bit [23:0] response;
+        bit ok;
+        addr = node == 0 ? 8'h01 : 8'h05;
+        expected_value = node == 0 ? 8'hA0 : 8'h50 + 8'(node);
+        data = write ? expected_value : 8'(rng.next());
+        ring_command_at_release(6 + 2 * node + write, {2'b10, 1'(write), 3'(node), 2'b00}, addr, data,
+                                response, ok);
+        if (!ok || response != {2'b11, 1'(write), 5'b00000, addr, expected_value})
+          fail($sformatf("command %02h to node %0d register %02h sent at the release of ring reset answered %06h",
+                         {2'b10, 1'(write), 3'(node), 2'b00}, node, addr, response));
+        expect_reg(0, 8'h00, 8'h03, 8'hFF, "CTRL after a command at the release of ring reset");
+        expect_reg(node, addr, expected_value, 8'hFF, "after a command at the release of ring reset");
+      end
+    for (int s = 0; s < 4; s++)
+      expect_reg(s + 1, 8'h06, 8'h00, 8'hFF, "INJ_BIT1 after commands at the release of ring reset");
+    expect_reg(0, 8'h0B, 8'(u_dram.held()), 8'hFF, "DRAM_CREDITS after commands at the release of ring reset");
+
+    start_case("RR5", "a ring reset over two edges during a ring read");
+    for (int k = 0; k < 15; k++) begin
+      int node;
+      node = k % 5;
+      live++;
+      fork
+        begin
+          bit [7:0] lost;
+          reg_read(node, node == 0 ? 8'h00 : 8'h05, lost);
+          live--;
+        end
+      join_none
+      repeat (1 + 2 * k) @(posedge ring_clk);
+      ring_reset_pulse(pulse_edges);
+      reg_read(node, node == 0 ? 8'h00 : 8'h05, value);
+      if (value != (node == 0 ? 8'h03 : 8'h50 + 8'(node)))
+        fail($sformatf("first ring read of node %0d after a short ring reset returned %02h", node, value));
+      while (live > 0)
+        @(posedge core_clk);
+    end
+    stop_traffic = 0;
+    traffic(lines, 300, 3);
     drain();
   endtask
 
@@ -3299,6 +3723,7 @@ module ska_tb;
   // POWER ON
   task automatic run_power_on();
     line_t lines [$];
+    line_t hot [$];
     frame_t f;
     frame_t dirty [$];
     start_case("PO0", "setup: configuration, a mapped spare and dirty lines");
@@ -3312,7 +3737,7 @@ module ska_tb;
       lines.push_back(line_of(f));
     end
     drain();
-    expect_write(0, 8'h08, 8'hC0, 8'h40, 8'h7F);
+    expect_write(0, 8'h08, 8'hC0, 8'hC0, 8'hF7);
     copy_running = 1;
     poll_reg(0, 8'h0A, 8'h80, 8'hFF, 20000, "SPARE1 after the copy");
     copy_running = 0;
@@ -3331,8 +3756,9 @@ module ska_tb;
     start_case("PO1", "both resets together clear the configuration");
     stop_traffic = 1;
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
-    ring_rst_n <= 1'b0;
+    #(period_ns * 0.25);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     u_ring.abort = 1;
     tick(40);
     while (live > 0)
@@ -3344,10 +3770,10 @@ module ska_tb;
     #1.1 ring_rst_n = 1'b1;
     u_ring.abort = 0;
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    #(period_ns * 0.25);
+    core_rst_n = 1'b1;
     tick(2);
     dropped_by_reset = 0;
-    repeat (8) @(posedge ring_clk);
     u_dram.base = 32'h0;
     wait_init();
     expect_reg(0, 8'h00, 8'h00, 8'h03, "CTRL");
@@ -3379,7 +3805,7 @@ module ska_tb;
         expect_hit(OP_FETCH, access_key(dirty[i]), frame_in(line_of(dirty[i])));
 
     start_case("PO3", "the spare is free again after power-on");
-    expect_write(0, 8'h08, 8'hC0, 8'h40, 8'h7F);
+    expect_write(0, 8'h08, 8'hC0, 8'hC0, 8'hF7);
     copy_running = 1;
     poll_reg(0, 8'h0A, 8'h80, 8'hFF, 20000, "SPARE1 after a copy following power-on");
     copy_running = 0;
@@ -3400,10 +3826,10 @@ module ska_tb;
         wait_init();
         set_ctrl(1'b0, 1'b1);
         wait_ready();
-        expect_write(0, 8'h08, 8'hA0, 8'h20, 8'h7F);
+        expect_write(0, 8'h08, 8'hA0, 8'hA0, 8'hF7);
         copy_running = 1;
         poll_reg(0, 8'h09, 8'hA0, 8'hFF, 20000, "SPARE0 after the copy of slice 2's tag macro");
-        expect_write(0, 8'h08, 8'hF0, 8'h70, 8'h7F);
+        expect_write(0, 8'h08, 8'hF0, 8'hF0, 8'hF7);
         poll_reg(0, 8'h0A, 8'hB0, 8'hFF, 20000, "SPARE1 after the copy of slice 3's tag macro");
         copy_running = 0;
       end
@@ -3421,6 +3847,71 @@ module ska_tb;
       foreach (held[i])
         expect_hit(OP_STORE, access_key(held[i]), held[i]);
     end
+
+    start_case("PO5", "both resets together over two ring_clk edges during traffic and a ring read");
+    for (int i = 0; i < 16; i++)
+      hot.push_back(line_of(new_frame(2'(i), 8'(rng.next()))));
+    offer_in_reset = 1;
+    for (int round = 0; round < 3; round++) begin
+      int held_id;
+      set_base(32'h0F0F_3C3C + 32'(round << 8));
+      reg_set(0, 8'h01, 8'd4);
+      set_ctrl(1'b1, 1'b1);
+      stop_traffic = 0;
+      live += 2;
+      fork
+        begin
+          traffic(hot, 100000, 1);
+          live--;
+        end
+        begin
+          bit [7:0] lost;
+          tick(150);
+          reg_read(round + 1, 8'h02, lost);
+          live--;
+        end
+      join_none
+      tick(160 + 7 * round);
+      wait_streak(3);
+      @(posedge ring_clk);
+      #1.3;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      u_ring.abort = 1;
+      stop_traffic = 1;
+      ctrl = 2'b00;
+      ctrl_cycle = cycle;
+      shadow.reset();
+      u_dram.base = 32'h0;
+      @(negedge core_clk);
+      held_id = presenting ? current.id : -1;
+      repeat (pulse_edges) @(posedge ring_clk);
+      #0.9;
+      ring_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      while (u_ring.busy)
+        @(posedge ring_clk);
+      u_ring.abort = 0;
+      while (live > 0)
+        @(posedge core_clk);
+      wait_init();
+      expect_reg(0, 8'h00, 8'h00, 8'hFF, "CTRL after a short power-on reset");
+      expect_reg(0, 8'h01, 8'h00, 8'hFF, "SCRUB_INTERVAL after a short power-on reset");
+      for (int b = 0; b < 4; b++)
+        expect_reg(0, 8'h04 + 8'(b), 8'h00, 8'hFF, "BASE after a short power-on reset");
+      expect_reg(0, 8'h0B, 8'(u_dram.initial_credits), 8'hFF, "DRAM_CREDITS after a short power-on reset");
+      set_ctrl(1'b1, 1'b1);
+      wait_ready();
+      drain();
+      if (held_id < 0)
+        fail("bench: no request was offered through the reset");
+      else if (!accepted_at.exists(held_id) || accepted_at[held_id] != first_ready_cycle)
+        fail("the request offered through a short power-on reset was not the first taken after it");
+    end
+    offer_in_reset = 0;
+    stop_traffic = 0;
+    traffic(lines, 600, 3);
+    drain();
     print_latency_figure();
   endtask
 
