@@ -411,6 +411,12 @@ the input falls, with no clock edge needed. The host sends idle bytes (0x00)
 while ``ring_rst_n`` is low and can send a command from the first ring_clk
 cycle after its release.
 
+A reset must be low over at least two rising edges of its clock:
+``core_rst_n`` over two core_clk edges, ``ring_rst_n`` over two ring_clk edges,
+and both together at power-on over two ring_clk edges, with both clocks
+running. A shorter ring reset can let a response byte already in the ring's
+output register leave after the release.
+
 Register ring
 -------------
 

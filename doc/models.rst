@@ -272,7 +272,7 @@ What the models leave out
   and scrubs with the spare (four without). A spare for data way 1 is taken
   as alike to data way 0.
 
-The models also differ from the design in two places:
+The models also differ from the design in three places:
 
 - Both models mark a line dirty only when an op changes its key (a line set
   always does). The design marks it on every allowed fetch or store, set key
@@ -285,6 +285,9 @@ The models also differ from the design in two places:
   no correctable errors, its extra writes repeat the word already held, but
   in mirror mode they also refresh the spare's tag word more often than the
   design does.
+- The pipeline model's scrub writes the data word back only for a valid way.
+  The design writes a corrected data word back for any way (Basketry-SKA
+  interface, Scrub).
 
 Where the specification is silent
 ---------------------------------
@@ -301,6 +304,5 @@ specification.
   chosen.
 - With several fills ready or several entries replaying, the arbiter may take
   any of them.
-- A scrub writes the data word back only for a valid way.
 - Command credits come back only after the command they paid for has been
   performed.
