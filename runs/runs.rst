@@ -802,6 +802,71 @@ before the tree is from the placer's routability estimate.
      - 0 (router)
      - 31,127
      - not recorded
+   * - bench-repair
+     - both
+     - the bench's 12 runs on the RTL of ``a84ecc7`` and of ``9b64752``,
+       with the reset-edge allowances removed and the new cases: every run
+       fails on the first, every run passes on the second (seeds 1 to 5, 7
+       and 9); ``signoff run --only bench`` 16 of 16 at both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - four-state-9b64752
+     - top
+     - ``make check-four-state`` on the repaired RTL: no control output
+       unknown after reset, 401 cycles checked; its bad input fails
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci-107bf65
+     - both
+     - ``.ci/run`` on a clean clone with an empty HOME, 21.2 minutes beside
+       the slice build: coverage 100% / 99.7% (slice) and 100% / 99.8%
+       (top), mutants 90.0% / 90.0% and 96.7% / 85.0%, bench 16 of 16 at
+       both levels, the placed slice's checks and the early checks pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - top-repair-preview
+     - top
+     - synthesis and detailed placement of the repaired RTL on the placed
+       slice's views (``FLOW_SLICE_VIEW_FROM=3_2_detail``, in a second
+       worktree): worst path to ``scan_out[0]``; 23,774 cells synthesised
+     - -9.4
+     - -0.009
+     - not recorded
+     - not recorded
+     - not run
+     - 28,025
+     - 3,916 (with taps)
+   * - slice-repair
+     - slice
+     - ``make slice-gds slice-abstract`` on the repaired RTL (commit
+       ``9b64752``), route threads 8: clock stage -10.5 ps, global route
+       -36.0 ps (hold +9.6 ps), routed and extracted as below with 11 slew
+       pins on the scan enable's net; the ECO round's repair reached -9.6
+       ps by its estimate and its detailed route stopped with DRT-1231
+       (``u_read_stages.read_data[314]`` scan input); no GDS, views or
+       sign-off
+     - -55.65 (flow's extraction, before the ECO)
+     - -34.147
+     - +2.2 ps
+     - 0
+     - 0 (router, before the ECO)
+     - 28,581 synthesised
+     - not recorded
 
 Records, in this folder:
 
@@ -833,3 +898,4 @@ Records, in this folder:
 - make signoff from a clean clone, first part
 - Top: ECO rounds with global-route estimates
 - Slice: its timing view against the slew at its inputs
+- Both levels: rebuild on the repaired RTL

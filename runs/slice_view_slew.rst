@@ -99,7 +99,8 @@ A view that holds for every edge up to a limit
 
 A scalar constraint can be safe for setup or for hold, not for both, since
 a slower edge raises the setup constraint and lowers the hold constraint.
-The trial patch ``runs/trials/view_budget.patch`` (not in the flow) writes
+The trial patch ``runs/trials/view_budget.patch`` (in the flow since commit
+``9b64752``, where the patch file was removed) writes
 each corner's view twice in its session: once for an ideal edge and once
 for an edge of ``view(input_slew)`` (80 ps, in a new file
 ``flow/settings/ska_slice_view.tcl``). The view keeps the setup constraints
