@@ -2,7 +2,7 @@ Both levels: rebuild on the repaired RTL
 ========================================
 
 Runs ``bench-repair``, ``four-state-9b64752``, ``ci-107bf65``,
-``slice-repair`` and ``top-repair-preview``, on
+``slice-repair``, ``slice-repair-eco-pad`` and ``top-repair-preview``, on
 the RTL of commit ``9b64752`` and the testbench of commit ``107bf65``.
 
 What changed
@@ -120,6 +120,12 @@ one row across of a changed cell, which kept the earlier slice clear of
 DRT-1231; here a flop's scan input still had no access point. The cause has
 not been traced, and the stages after the round (Vt, useful skew, final,
 GDS, views) and the slice's sign-off have not run.
+
+A trial of the round (run ``slice-repair-eco-pad``, not in the flow) gave
+the cells that the round may move one site of padding on each side before
+legalisation, to keep new cells off the pins of their neighbours. The
+legaliser then failed its own padding check on 711 cells and stopped
+(``DPL-0033``), so the trial says nothing about DRT-1231.
 
 On the clock stage's database the core_clk flops' clock arrives between
 350 and 430 ps (placement parasitics), and on the global-route database the

@@ -839,6 +839,18 @@ before the tree is from the placer's routability estimate.
      - not run
      - not run
      - not run
+   * - slice-repair-eco-pad
+     - slice
+     - trial, not in the flow: slice-repair's ECO round with one site of
+       padding on each side of the cells it may move (3,946); legalisation
+       stopped on its padding check (711 cells, DPL-0033) before routing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - top-repair-preview
      - top
      - synthesis and detailed placement of the repaired RTL on the placed

@@ -147,8 +147,9 @@ run.
 - The slice's ECO round stopped in detailed route with DRT-1231 on
   `u_read_stages.read_data[314]`'s scan input (run `slice-repair`), though
   the round routes again the nets of every cell within a halo of a changed
-  one. Its Vt, useful-skew and final stages, GDS, views and sign-off have
-  not run. Before the round the routed slice read -55.65 ps (TNS -34.1 ns,
+  one. A trial that padded the cells the round may move stopped in
+  legalisation (run `slice-repair-eco-pad`). The round's Vt, useful-skew
+  and final stages, GDS, views and sign-off have not run. Before the round the routed slice read -55.65 ps (TNS -34.1 ns,
   against -43.4 ps and -2.58 ns in `slice-margin`), with clock arrival at
   the core_clk flops spread from 350 to 430 ps at the clock stage and 11
   pins over the slew limit on the scan enable's net.
