@@ -120,7 +120,7 @@ FLOW_BOTH_CORNERS = CORNERS="SS FF"
 $(eval $(call flow_stage,ska_slice,4_1_cts,$(FLOW_SLICE)/3_2_detail.odb,cts.tcl,constraints/ska_slice.func.sdc flow/scripts/clocks.tcl,$(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_slice,5_1_grt,$(FLOW_SLICE)/4_1_cts.odb,global_route.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_SLICE)/reports))
 $(eval $(call flow_stage,ska_slice,5_2_route,$(FLOW_SLICE)/5_1_grt.odb,detail_route.tcl,,ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
-$(eval $(call flow_stage,ska_slice,5_3_eco,$(FLOW_SLICE)/5_2_route.odb,eco.tcl,constraints/ska_slice.func.sdc $(FLOW_ECO_SCRIPTS),$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
+$(eval $(call flow_stage,ska_slice,5_3_eco,$(FLOW_SLICE)/5_2_route.odb,eco.tcl,constraints/ska_slice.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SETTINGS)/ska_slice_eco.tcl,$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
 $(eval $(call flow_stage,ska_slice,5_3_eco2,$(FLOW_SLICE)/5_3_eco.odb,eco2.tcl,constraints/ska_slice.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SETTINGS)/ska_slice_eco2.tcl,$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
 $(eval $(call flow_stage,ska_slice,5_4_vt,$(FLOW_SLICE)/$(FLOW_ECO_LAST).odb,vt_swap.tcl,constraints/ska_slice.func.sdc flow/scripts/extract.tcl flow/scripts/routed.tcl,$(FLOW_BOTH_CORNERS)))
 # Useful skew on the routed slice by the flavour of clock cells.

@@ -70,10 +70,14 @@ proc eco_add_nets {netsVar inst} {
 
 # Destroys the wires of every net whose pins changed or moved, and routes
 # them again. The router can find no access point on a pin beside a new or
-# moved cell, though its net was not touched (DRT-1231): the nets of every
-# cell within the halo of a changed one are routed again too.
-# Halo: 1 um along the row, 0.3 um (one row) across.
-proc eco_route {before} {
+# moved cell, though its net was not touched (DRT-1231): with scope "halo"
+# the nets of every cell within the halo of a changed one are routed again
+# too (1 um along the row, 0.3 um, one row, across); with scope "all" every
+# signal net's wires are destroyed and routed again along their guides.
+proc eco_route {before {scope halo}} {
+  if {$scope ni {halo all}} {
+    error "eco: route scope $scope is neither halo nor all"
+  }
   set block [ord::get_db_block]
   set nets [dict create]
   set changed_insts 0
@@ -105,6 +109,14 @@ proc eco_route {before} {
     }
   }
   puts "eco: $neighbours cells within the halo of a changed one"
+  if {$scope eq "all"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    puts "eco: every signal net's wires are destroyed"
+  }
 
   # Nets whose driver or loads were removed by the repair also lose their
   # wires.
