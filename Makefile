@@ -25,7 +25,7 @@ ci-function-top:
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-slice ci-function-top ci-layout SIGNOFF_JOBS=5
 ci-layout:
-	$(MAKE) --no-print-directory ci-flow ci-floorplan ci-early FLOW_SLICE_VIEW_FROM=3_2_detail
+	$(MAKE) --no-print-directory ci-flow ci-floorplan ci-early check-view-stops-fails FLOW_SLICE_VIEW_FROM=3_2_detail
 
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, the command at each level and the

@@ -9,6 +9,7 @@ CHECKS_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 # Databases with scan stitched, placed or routed.
 CHECKS_SLICE_ODB ?= $(CHECKS_LEVELS)/ska_slice/3_2_detail.odb
 CHECKS_TOP_ODB   ?= $(CHECKS_LEVELS)/ska_top/3_2_detail.odb
+CHECKS_VIEW_ODB  ?= $(FLOW_SLICE)/3_2_detail.odb
 
 # Until sign-off has written the routed views, flat timing reads placed views
 # written here from the databases, with ideal clocks. A SPEF path may name the
@@ -29,9 +30,9 @@ CHECKS_CLOCK_TREE    ?= 0
 endif
 
 .PHONY: checks checks-fail check-four-state check-four-state-fails check-scan-shift \
-        check-scan-shift-fails check-flat-timing check-flat-timing-fails
+        check-scan-shift-fails check-flat-timing check-flat-timing-fails check-view-stops-fails
 checks: check-four-state check-scan-shift check-flat-timing
-checks-fail: check-four-state-fails check-scan-shift-fails check-flat-timing-fails
+checks-fail: check-four-state-fails check-scan-shift-fails check-flat-timing-fails check-view-stops-fails
 
 # FOUR-STATE
 check-four-state:
@@ -131,4 +132,17 @@ check-flat-timing-fails: $(CHECKS_BUILD)/levels/ska_slice/level.txt $(CHECKS_BUI
 	  rm -rf $$copy; mkdir -p $$copy; \
 	  checks/must_fail $$case $$copy/check.log env MODE=func CORNER=SS REPORT=$$copy/report.txt \
 	    EXTRA_CONSTRAINTS=$$case $(CHECKS_FLAT_ENV) $(CHECKS_STA) checks/flat_timing.tcl || exit 1; \
+	done
+
+# VIEW STOPS
+# Each case edits the Liberty models as the view script writes them, in the
+# session and environment that the flow gives the slice's slow view.
+check-view-stops-fails: $(CHECKS_VIEW_ODB)
+	@for case in tests/cases/view_*.tcl; do \
+	  copy=$(CHECKS_BUILD)/cases/$$(basename $$case .tcl); \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  checks/must_fail $$case $$copy/check.log env VIEW_CASE=$$case \
+	    SETTINGS=$(FLOW_SETTINGS)/ska_slice.tcl DESIGN=ska_slice VT="$(FLOW_VT)" SDC=constraints/ska_slice.func.sdc \
+	    CORNER=SS ROUTED=0 STAGE_IN=$< VIEW=$$copy/ska_slice_SS.lib \
+	    $(CHECKS_OPENROAD) checks/view_case.tcl || exit 1; \
 	done

@@ -103,6 +103,7 @@ Other targets:
 | `make check-scan-shift` | shift through every chain of both levels |
 | `make check-flat-timing` | flat timing of both levels in all four contexts, skew, insertion delay, SLVT share |
 | `make checks-fail` | each of those scripts on a bad input, which must fail |
+| `make check-view-stops-fails` | each stop of the slice's view script on a Liberty model edited to trip it, on the placed slice (part of `checks-fail` and CI) |
 
 `build/` holds every result and is not committed; `make` rebuilds each
 stage when the content of its inputs changes.
@@ -153,9 +154,6 @@ run.
   against -43.4 ps and -2.58 ns in `slice-margin`), with clock arrival at
   the core_clk flops spread from 350 to 430 ps at the clock stage and 11
   pins over the slew limit on the scan enable's net.
-- The view script stops when a hold or removal constraint of the view has
-  no counterpart at an ideal edge, when the counts differ, or when no input
-  was limited. These stops have not been seen to fail on a bad input.
 - `make signoff` has not run from a clean checkout to its end. The slice
   took about 270 minutes from synthesis to its ECO round's stop (`slice-repair`,
   beside CI and bench runs; global route 93 minutes, detailed route 62)
