@@ -30,6 +30,9 @@ set round(estimates)    placement
 # below the constraint's.
 set round(input_hold)        {}
 set round(input_hold_margin) 0
+# Nets routed again: those near a changed cell (halo) or every one (all), as
+# in the first round.
+set round(route)             halo
 # A level may set its own constants in a file beside its settings
 # (<level>_eco2.tcl); round(clock_slew) 0 leaves the clock leaves alone. A
 # stage may name another file in ROUND_SETTINGS, which must exist.
@@ -236,7 +239,7 @@ foreach c $::corners {
 eco_repair $round(slew_margin) $round(setup_margin) $round(hold_margin)
 
 eco_legalise $before
-eco_route $before
+eco_route $before $round(route)
 
 # RESULT
 save_stage

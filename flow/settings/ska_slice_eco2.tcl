@@ -8,3 +8,5 @@ set round(setup_margin) 25
 set round(hold_margin)  10
 set round(slew_margin)  10
 set round(clock_slew)   0
+# Every signal net is routed again, as in the first round.
+set round(route)        all
