@@ -7,6 +7,7 @@
     "rtl/common/ska_ring_node.sv",
     "rtl/common/ska_sram.sv",
     "rtl/common/ska_sync.sv",
+    "rtl/slice/ska_data_check.sv",
     "rtl/slice/ska_data_decoder.sv",
     "rtl/slice/ska_data_encoder.sv",
     "rtl/slice/ska_ift.sv",

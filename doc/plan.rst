@@ -110,11 +110,12 @@ which the request is accepted.
    * - 7
      - slice
      - tag SEC-DED, tag forwarding, IFT lookup, four compares, hit or victim
-       way, data way select, data forwarding selects
+       way, data way select, data forwarding selects, data syndrome and
+       error flags of each way
    * - 8
      - slice
-     - data forwarding mux, data SEC-DED, key mux, access check, IFT decision,
-       tag change
+     - data forwarding mux, data correction from the registered syndrome, key
+       mux, access check, IFT decision, tag change
    * - 9
      - slice
      - response register; new tag and data words with check bits
@@ -470,6 +471,14 @@ Changes after the freeze:
        ring node samples the answer.
      - Failing test: the answer to a write of 0xA2 that started a copy read
        0x22.
+   * - The data word's syndrome and its corrected and uncorrectable flags are
+       formed in cycle 7 for each way and registered with the selected word,
+       so cycle 8 starts from them. Every output is unchanged cycle by cycle.
+     - Report: the routed and repaired slice missed setup by 59.4 ps on 1,656
+       endpoints, 1,536 of them launched by ``s7_data_code``. The encoder's
+       tree of about 200 ps ran ahead of the IFT decision and its load
+       enables, and the launching registers' leaf was clocked 64 ps after the
+       capturing ones (run slice-eco-all).
 
 The slice's core stays the one fixed at the freeze (``floorplan(core)``),
 whatever the cell count of a later synthesis.

@@ -117,7 +117,7 @@ $(eval $(call flow_stage,ska_slice,3_2_detail,$(FLOW_SLICE)/3_1_global.odb,detai
 
 # From the clock tree on, stages load the slow and the fast corner together.
 FLOW_BOTH_CORNERS = CORNERS="SS FF"
-$(eval $(call flow_stage,ska_slice,4_1_cts,$(FLOW_SLICE)/3_2_detail.odb,cts.tcl,constraints/ska_slice.func.sdc flow/scripts/clocks.tcl,$(FLOW_BOTH_CORNERS)))
+$(eval $(call flow_stage,ska_slice,4_1_cts,$(FLOW_SLICE)/3_2_detail.odb,cts.tcl,constraints/ska_slice.func.sdc flow/scripts/clocks.tcl $(FLOW_SETTINGS)/ska_slice_cts.tcl,$(FLOW_BOTH_CORNERS)))
 $(eval $(call flow_stage,ska_slice,5_1_grt,$(FLOW_SLICE)/4_1_cts.odb,global_route.tcl,constraints/ska_slice.func.sdc,$(FLOW_BOTH_CORNERS) REPORTS=$(FLOW_SLICE)/reports))
 $(eval $(call flow_stage,ska_slice,5_2_route,$(FLOW_SLICE)/5_1_grt.odb,detail_route.tcl,,ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))
 $(eval $(call flow_stage,ska_slice,5_3_eco,$(FLOW_SLICE)/5_2_route.odb,eco.tcl,constraints/ska_slice.func.sdc $(FLOW_ECO_SCRIPTS) $(FLOW_SETTINGS)/ska_slice_eco.tcl,$(FLOW_BOTH_CORNERS) ROUTE_THREADS=$(FLOW_ROUTE_THREADS) REPORTS=$(FLOW_SLICE)/reports))

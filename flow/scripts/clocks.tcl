@@ -89,3 +89,27 @@ proc upsize_slow_clock_drivers {target} {
     estimate_parasitics -placement
   }
 }
+
+# LATE REGISTERS
+# Registers named by pattern take their clock from a buffer of their own on
+# each leaf that drives them, one buffer's delay after the rest of the leaf.
+proc delay_register_clocks {patterns buffer} {
+  set leaves [dict create]
+  foreach cell [get_cells -quiet $patterns] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq ""} {
+      error "clock: [get_full_name $cell] has no CLK pin"
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  if {[dict size $leaves] == 0} {
+    error "clock: no register matches $patterns"
+  }
+  set registers 0
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $pins \
+      -buffer_name ${net}_late_buf -net_name ${net}_late
+    incr registers [llength $pins]
+  }
+  puts "clock: $registers registers on [dict size $leaves] leaves clocked through $buffer"
+}

@@ -6,6 +6,14 @@ prepare_timing
 set_wire_rc -clock -layer M5
 
 source [file dirname [info script]]/clocks.tcl
+
+# A level may name registers to be clocked late (<level>_cts.tcl).
+set cts(late_registers) {}
+set cts_file [file rootname $::env(SETTINGS)]_cts.tcl
+if {[file exists $cts_file]} {
+  puts "cts: settings $cts_file"
+  source $cts_file
+}
 set detached [detach_macro_clocks $macros(master) $cts(macro_clock_pin)]
 
 # TREE
@@ -25,6 +33,9 @@ prepare_timing
 set_false_path -setup -from [get_ports scan_en]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+if {[llength $cts(late_registers)]} {
+  delay_register_clocks $cts(late_registers) $cts(late_buffer)
+}
 estimate_parasitics -placement
 
 # REPAIR

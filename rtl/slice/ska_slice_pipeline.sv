@@ -78,6 +78,9 @@ module ska_slice_pipeline
   logic [7:0]        set;
   logic [103:0]      tag_code;
   logic [3:0][119:0] data_code;
+  logic [3:0][7:0]   way_syndrome;
+  logic [3:0]        way_corrected;
+  logic [3:0]        way_uncorrectable;
   logic [3:0][19:0]  decoded;
   logic [3:0]        field_corrected;
   logic [3:0]        field_uncorrectable;
@@ -117,8 +120,17 @@ module ska_slice_pipeline
 
   assign tag_code = local_tag;
 
+  // The data word of each way is checked a cycle ahead of its correction,
+  // so that cycle 8 starts from registered flags.
   for (genvar w = 0; w < 4; w++) begin : g_words
     assign data_code[w] = local_data[w];
+
+    ska_data_check u_check (
+      .code         (local_data[w]),
+      .syndrome     (way_syndrome[w]),
+      .corrected    (way_corrected[w]),
+      .uncorrectable(way_uncorrectable[w])
+    );
   end
 
   // TAG DECODE
@@ -248,6 +260,9 @@ module ska_slice_pipeline
   logic [1:0]        s7_victim_way;
   logic [1:0]        s7_data_way;
   logic [119:0]      s7_data_code;
+  logic [7:0]        s7_data_syndrome;
+  logic              s7_data_corrected;
+  logic              s7_data_uncorrectable;
   logic              s7_forward;
   logic [1:0]        s7_forward_select;
   logic              s7_match;
@@ -277,6 +292,9 @@ module ska_slice_pipeline
     s7_victim_way     <= victim_way;
     s7_data_way       <= data_way;
     s7_data_code      <= data_code[data_way];
+    s7_data_syndrome  <= way_syndrome[data_way];
+    s7_data_corrected <= way_corrected[data_way];
+    s7_data_uncorrectable <= way_uncorrectable[data_way];
     s7_forward        <= forward_candidates != '0;
     s7_forward_select <= forward_select;
     s7_match          <= lookup_match;
@@ -333,11 +351,13 @@ module ska_slice_pipeline
 
   // DATA DECODE AND FORWARDING MUX
   ska_data_decoder u_data_decoder (
-    .code         (s7_data_code),
-    .word         (decoded_word),
-    .corrected    (decoded_corrected),
-    .uncorrectable(decoded_uncorrectable)
+    .code    (s7_data_code),
+    .syndrome(s7_data_syndrome),
+    .word    (decoded_word)
   );
+
+  assign decoded_corrected     = s7_data_corrected;
+  assign decoded_uncorrectable = s7_data_uncorrectable;
 
   assign word               = s7_forward ? history[s7_forward_select].word : decoded_word;
   assign word_uncorrectable = !s7_forward && decoded_uncorrectable;
