@@ -2640,6 +2640,7 @@ module ska_tb;
     frame_t z;
     frame_t lines [4];
     int ids [$];
+    prediction_t p;
     start_case("B0", "setup");
     start_run(32'h6A09_E667);
     u_dram.fill_min = 4;
@@ -2794,6 +2795,36 @@ module ska_tb;
       end
       clear_counters(s);
     end
+
+    start_case("B5", "three flipped bits with a syndrome of weight 7 are uncorrectable, in data way 3 of slice 0");
+    // A copy to the spare writes an uncorrectable word as it was read, so an
+    // injection into the copy's write adds a third bit to a word that holds
+    // two. The columns of bits 0, 1 and 71 (07, 0B and 73) add up to FE.
+    // Set 0 is copied first, and so takes the injection.
+    core_reset();
+    wait_ready();
+    for (int w = 0; w < 4; w++) begin
+      lines[w] = new_frame(2'd0, 8'h00, 1);
+      sop(OP_FETCH, deny_key(lines[w]), lines[w]);
+    end
+    if (shadow.lookup(lines[3]) != 3)
+      fail($sformatf("bench: the fourth line of set 0 is in way %0d, not 3", shadow.lookup(lines[3])));
+    z = {line_of(lines[3]), 4'd0};
+    f = {line_of(lines[3]), 4'd5};
+    arm_injection(0, 4, 1'b1, 0, 1);
+    sop(OP_SETKEY, ~model.key_now(f), f);
+    expect_disarmed(0, 4, 1'b1);
+    clear_counters(0);
+    arm_injection(0, 4, 1'b0, 71);
+    copy_running = 1;
+    expect_write(0, 8'h08, 8'h84, 8'h84, 8'hF7);
+    poll_reg(0, 8'h09, 8'h84, 8'hFF, 20000, "SPARE0 after the copy");
+    copy_running = 0;
+    expect_disarmed(0, 4, 1'b0);
+    expect_counters(0, 0, 0, 0, 1);
+    serial(OP_FETCH, {4'd0, 3'(rng.next())}, z, 0, 1'b1, p);
+    model.lose_line(line_of(z));
+    expect_counters(0, 0, 0, 0, 2);
     print_latency_figure();
   endtask
 
