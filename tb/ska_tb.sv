@@ -1792,13 +1792,15 @@ module ska_tb;
     start_case("R7g", "a request parked behind a write-back that takes entry 11 while the top four entries are in use, in every slice");
     // With credits withheld, four dirty victims hold entries 15 to 12. One
     // credit sends the oldest write-back, whose parked store then misses and
-    // evicts another dirty line into entry 11.
+    // evicts another dirty line into entry 11. A store parked behind the
+    // second write-back must wait for its own write-back, not for that wake.
     core_reset();
     wait_ready();
     for (int s = 0; s < 4; s++) begin
       bit [7:0] sets [4];
       frame_t first;
       frame_t second;
+      frame_t behind;
       bit [7:0] credits;
       int stores [$];
       int spent [$];
@@ -1832,12 +1834,15 @@ module ska_tb;
         w = shadow.victim(2'(s), sets[k]);
         if (k == 0)
           first = frame_in(shadow.way_line(2'(s), sets[k], w), 3);
+        if (k == 1)
+          behind = frame_in(shadow.way_line(2'(s), sets[k], w), 3);
         f = new_frame(2'(s), sets[k], 1);
         void'(shadow.install(line_of(f), model));
         here.push_back(send(OP_FETCH, deny_key(f), f));
       end
       tick(40);
       here.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, first));
+      here.push_back(send(OP_STORE, {4'd0, 3'(rng.next())}, behind));
 
       // the parked store's victim: the first way at or after the pointer that
       // the held fill of the first miss has not reserved
@@ -1860,6 +1865,9 @@ module ska_tb;
       if (u_dram.count(1, line_of(second)) != 1 || u_dram.count(0, line_of(second)) != 1)
         fail($sformatf("the line evicted by the parked store had %0d write-backs and %0d fills, expected one of each",
                        u_dram.count(1, line_of(second)), u_dram.count(0, line_of(second))));
+      if (u_dram.count(1, line_of(behind)) != 1 || u_dram.count(0, line_of(behind)) != 1)
+        fail($sformatf("the second victim had %0d write-backs and %0d fills, expected one of each",
+                       u_dram.count(1, line_of(behind)), u_dram.count(0, line_of(behind))));
       foreach (here[i])
         void'(send(OP_FETCH, access_key(sent[here[i]].f), sent[here[i]].f));
       drain();
