@@ -69,6 +69,61 @@ given.
 | coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `9b64752` | `ci-107bf65` |
 | bench on the synthesised and final netlists | every run passes | not run on this RTL; slice 24 of 24 and top 24 of 24 on the earlier RTL | `a84ecc7` | `slice-skew-signoff`, `top-eco4-signoff2` |
 
+### Mutant survivors
+
+The mutants check at commit `3753e3a` passed its bars at both levels but left
+the survivors below. Each was applied by hand to a scratch copy of the RTL
+(every instance of the module, not only the one the check drew), and the
+named bench run was repeated on that copy with Verilator. A kill means that
+run fails on the copy and passes on the unchanged RTL.
+
+- Slice 12 (`ska_data_check`, the constant of `inverse - 8'd1`): killed by
+  case B5 of `ecc_bits`. A copy to the spare writes an uncorrectable word as
+  read, so an injection into the copy of set 0 adds a third flipped bit
+  (bits 0, 1 and 71, syndrome FE) to data way 3 of slice 0. On the mutant the
+  fetch answers status 0 with key 1b and DATA_CORR counts it.
+- Top 9 (`ska_data_check`, `syndrome[6]` stuck at 1 in `~syndrome`): equivalent.
+  Clearing bit 6 of `inverse` only changes the weight-7 term when `inverse`
+  has two bits set, one of them bit 6, which is a syndrome of weight 6. An
+  even nonzero syndrome is already uncorrectable by the parity term, so
+  `uncorrectable` is unchanged for all 256 syndromes (checked exhaustively).
+  `ecc_bits` passes on the mutant.
+- Top 104 (`ska_ift`, the value of `entry_state[i] <= WB_CMD` inverted, so a
+  write-back entry starts in WAIT): killed by R7g of `misses` on the copy in
+  which every entry is mutated. The store parked behind the second held
+  write-back (entry 14) replays on the wake of the first write-back and the
+  later eviction goes wrong. Since the check mutates one entry, which the
+  survivor does not name, entries other than 14 may still survive.
+- Slice 4 (`ska_op_arbiter`, Q of `held_key[2]` inverted): not observable at
+  the top's ports. The `$dff` takes its own output back in every cycle
+  without a slot, so the stored bit flips once between slots and a held op
+  is granted with the right key. Only the slice's `rsp_data` while
+  `rsp_valid` is 0 can differ. `order` (R2c and R2d hold set keys behind fill
+  writes) and `random` pass on the mutant.
+- Top 109 (`ska_response_merge`, `~(|stage_valid)` stuck at 1): equivalent in
+  this design. Every slice answers in the same slot parity, since all leave
+  the one registered core reset together, and the range set's answer follows
+  a line set's completion by exactly two cycles. The stage is therefore full
+  only in cycles in which nothing arrives. `workload` and `random` pass on
+  the mutant.
+- Slice 25 (`replay_last[3]` inverted) and top 17 (`upper[11]` of the fill
+  command pick inverted): each changes only which of several waiting entries
+  replays or sends its fill next. The interface leaves the order of
+  responses to different frames and of fills open, so no test of it is
+  written. `misses` passes on both.
+- Slice 23 (`ska_ift_park`, release of one park slot stuck at 1): still
+  surviving. The slot is not named in the survivor, and `misses` passes with
+  slot 10 or 11 mutated (run with assertions off, as the check simulates).
+- Slice 94 (`decided[15]` stuck at 1 under `do_reuse_wait`): still surviving.
+  It needs a REUSE_WAIT decision while entry 15 holds a write-back with a
+  parked request; no case builds that yet, and `misses` passes on the copy.
+- Slice 102 (`allocated[0]` as the condition of the `entry_line` load) and top
+  98 (`REPLAY` written as WAIT on reviving a write-back entry): open. Applied
+  to every entry, `misses` fails at once (M1 for 102, R4c for 98), so the
+  check's mutant acts on one entry or one cell that this reading does not
+  match. The entry must be taken from the check's `mutants.csv` before a
+  test is written.
+
 ## Requirements
 
 - `signoff` (the project's sign-off command), OpenROAD, OpenROAD-flow-scripts
