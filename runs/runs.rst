@@ -879,6 +879,101 @@ before the tree is from the placer's routability estimate.
      - 0 (router, before the ECO)
      - 28,581 synthesised
      - not recorded
+   * - view-stops
+     - slice
+     - ``make check-view-stops-fails`` on the placed slice: each of the four
+       stops of the view script trips with its own message on a Liberty
+       model edited as it is written, and the unedited script limits 351
+       inputs and takes 632 hold values; now part of CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - slice-eco-all
+     - slice
+     - slice-repair's ECO round with every signal net routed again along
+       its guides (commit ``1eb8207``): 495 cells changed, 36,018 nets
+       routed in 63 minutes to 0 violations; then the Vt stage (1,596 cells
+       to LVT, -59.38 ps, TNS -49.96 ns) and the useful-skew stage, stopped
+       after 14 of 40 moves at -40.49 ps, TNS -28.53 ns, hold +5.7 ps
+     - -59.38 (flow's extraction, after the ECO)
+     - -48.893
+     - +8.1 ps
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - slice-eco-probes
+     - slice
+     - probes, not in the flow: a pin access run on the halo round's
+       legalised database found an access point on all 119,817 pins; the
+       failing endpoints of slice-eco-all grouped by register (1,536 of
+       1,656 launched by ``s7_data_code``); every RVT cell on the failing
+       paths moved to LVT on the Vt stage's database (1,644 cells) read
+       -50.0 ps, TNS -35.4 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - bench-retime
+     - both
+     - ``signoff run --only bench`` on the RTL with the data word checked
+       in cycle 7 (commit ``3753e3a``): 16 of 16 at both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci-3753e3a
+     - both
+     - ``.ci/run`` on a clean clone with an empty HOME, 22.8 minutes:
+       coverage 100% / 99.7% (slice) and 100% / 99.8% (top), mutants
+       86.7% / 90.0% and 93.3% / 85.0%, bench 16 of 16 at both levels, the
+       placed slice's checks, the view stops and the early checks pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci-c7dd428
+     - both
+     - ``.ci/run`` on a clean clone with an empty HOME, 24.2 minutes, with
+       bench cases B5 and the longer R7g: coverage as in ci-3753e3a,
+       mutants 90.0% / 90.0% (slice) and 93.3% / 85.0% (top); slice
+       survivor 12 is caught, the others remain; bench 16 of 16 at both
+       levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - slice-retime
+     - slice
+     - ``make slice-gds slice-abstract`` on commit ``3753e3a``, route
+       threads 8: detailed placement -18.6 ps (TNS -0.45 ns, ideal
+       clocks), clock stage +28.76 ps with 129 registers clocked one
+       buffer late and 3,883 hold buffers, global route -13.68 ps (TNS -0.04 ns, hold
+       +7.2 ps, 48 minutes), detailed route 65 minutes to 0 violations,
+       routed and extracted as below; stopped at the start of the ECO round
+     - -19.14 (flow's extraction, before the ECO)
+     - -0.750
+     - -3.39 ps
+     - 0
+     - 0 (router)
+     - 29,274 synthesised
+     - not recorded
 
 Records, in this folder:
 
@@ -911,3 +1006,4 @@ Records, in this folder:
 - Top: ECO rounds with global-route estimates
 - Slice: its timing view against the slew at its inputs
 - Both levels: rebuild on the repaired RTL
+- Slice: the data word checked a cycle earlier

@@ -13,15 +13,22 @@ the slow corner, as a top `ska_top` with four copies of a hardened slice
 The RTL of commit `9b64752` repairs the ports at reset edges, the mark of a
 bad tag field, TAG_UNCORR and the answer to a SPARE_CMD write, and times
 `scan_en` in shift mode (plan, RTL freeze; record "Both levels: rebuild on
-the repaired RTL"). Every bench run passes on it at both levels.
+the repaired RTL"). The RTL of commit `3753e3a` also forms the data word's
+syndrome and error flags in cycle 7, a cycle ahead of the correction, with
+every output unchanged cycle by cycle (record "Slice: the data word checked
+a cycle earlier"). Every bench run passes on it at both levels.
 
-Neither level is signed off on this RTL. The slice was built on it from
-synthesis (run `slice-repair`) as far as its ECO round, whose detailed
-route stopped with DRT-1231 (no access point on a flop's scan input), so it
-has no GDS, views or sign-off run yet. Routed and extracted before that
-round it read setup -55.65 ps at SS (TNS -34.1 ns) and hold +2.2 ps. The
-slice last signed off (`slice-skew-signoff`, setup margin 0.054 ps) holds
-the RTL before the repairs.
+Neither level is signed off on this RTL. On the RTL of `9b64752` the slice
+was routed, and its ECO round, with every signal net routed again, ended
+clean but read setup -59.38 ps at SS (TNS -48.9 ns), most of it on paths
+out of the unchecked data word (run `slice-eco-all`). The slice is now
+being built on `3753e3a` (run `slice-retime`): its clock stage read setup
++28.76 ps and hold +8.2 ps on placement parasitics, global route -13.68 ps,
+and the routed slice -19.14 ps (TNS -0.75 ns) and hold -3.39 ps by the
+flow's extraction, with 0 route violations. Its ECO round and the stages
+after it have not run yet.
+The slice last signed off (`slice-skew-signoff`, setup margin 0.054 ps)
+holds the RTL before the repairs.
 
 The top is not yet laid out on this RTL. It was synthesised and placed on
 the placed slice's views only (run `top-repair-preview`, setup -9.4 ps at
@@ -41,32 +48,33 @@ outlines at freeze and each change since, with its reason.
 
 ## Targets and results
 
-Figures marked `9b64752` come from the current RTL. Figures marked
-`a84ecc7` come from the layouts built on the RTL before the repairs (the
-slice of `slice-skew`, the top of `top-eco4`) and stand only as the last
-figures of a finished layout. Run records are in `runs/` under the titles
+Figures marked `3753e3a` come from the current RTL, and those marked
+`9b64752` from the RTL before the data word change, whose top-level RTL is
+the same. Figures marked `a84ecc7` come from the layouts built on the RTL
+before the repairs (the slice of `slice-skew`, the top of `top-eco4`) and
+stand only as the last figures of a finished layout. Run records are in `runs/` under the titles
 given.
 
 | target | limit | measured | RTL | run |
 |---|---|---|---|---|
-| hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | `9b64752` | bench `workload` (`ci-107bf65`) |
-| key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | `9b64752` | bench `latency`, `spare` (`ci-107bf65`) |
-| slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | est. -0.5 ps | `9b64752` | `slice-repair` |
-| slice setup and hold slack, routed | at least 0 | est. setup -55.65 ps at SS (TNS -34.1 ns), hold +2.2 ps, by the flow's extraction before the ECO round; no sign-off run | `9b64752` | `slice-repair` |
+| hit fetches per kcycle, hits spread over slices, scrub on | at least 1000 | 1000 | `3753e3a` | bench `workload` (`ci-3753e3a`) |
+| key-fetch hit latency, port to port, with and without a spare | at most 12 cycles | 11 | `3753e3a` | bench `latency`, `spare` (`ci-3753e3a`) |
+| slice setup slack at placement, SS, 5% derate, 30 ps uncertainty | at least -50 ps | est. -18.6 ps | `3753e3a` | `slice-retime` |
+| slice setup and hold slack, routed | at least 0 | not measured on this RTL; est. setup -19.14 ps (TNS -0.75 ns) and hold -3.39 ps routed, by the flow's extraction before the ECO round; est. setup -59.38 ps at SS (TNS -48.9 ns), hold +8.1 ps after the ECO round on `9b64752` by the flow's extraction | `3753e3a`, `9b64752` | `slice-retime`, `slice-eco-all` |
 | slice setup and hold slack, routed, sign-off extraction | at least 0 | est. setup +0.054 ps at SS, hold +5.8 ps (FF) on the earlier RTL | `a84ecc7` | `slice-skew-signoff` |
 | top setup slack at placement | at least -50 ps | est. -9.4 ps on the placed slice's views | `9b64752` | `top-repair-preview` |
 | top setup and hold slack, routed, sign-off extraction (slices by their views) | at least 0 | not measured; est. setup +5.8 ps at SS, hold +7.1 ps (FF) on the earlier RTL | `a84ecc7` | `top-eco4-signoff2` |
-| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 28,581 synthesised | `9b64752` | `slice-repair` |
+| slice cells (plan 24,000, ceiling 48,000) | 48,000 | 29,274 synthesised | `3753e3a` | `slice-retime` |
 | top's own cells (plan 15,000, ceiling 30,000) | 30,000 | 23,774 synthesised, 28,025 placed | `9b64752` | `top-repair-preview` |
 | SLVT share per level | at most 28% | not measured (the Vt stage did not run); 27.0% (slice) and 19.9% (top) on the earlier RTL | `a84ecc7` | `slice-skew`, `top-eco4` |
 | core_clk skew across both levels | 100 ps | 81.0 ps at SS | `a84ecc7` | `top-eco4-flat` |
 | core_clk insertion delay | 595 ps | 550.4 ps at SS, flat | `a84ecc7` | `top-eco4-flat` |
 | static IR drop per rail | slice 1.0%, top 2.0% | slice 0.42% (VDD) and 0.38% (VSS), top 1.80% (VDD) and 1.74% (VSS) | `a84ecc7` | `slice-skew-signoff`, `top-eco4-signoff2` |
 | slice power on the workload | | est. 43.0 mW at TT | `a84ecc7` | `slice-skew-signoff` |
-| read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, checked by `signoff --early` | `9b64752` | `ci-107bf65` |
+| read-queue, key-region and ring port budgets | 0.40, 0.55, 2.25 ns | in the SDC, checked by `signoff --early` | `3753e3a` | `ci-3753e3a` |
 | flat timing, four contexts | no negative slack | not run on this RTL; est. setup -58.3 ps into slice 3 on the earlier RTL and views | `a84ecc7` | `top-eco4-flat` |
-| mutants caught, all modules and control | 85% and 70% | slice 90.0% and 90.0%, top 96.7% and 85.0% | `9b64752` | `ci-107bf65` |
-| coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `9b64752` | `ci-107bf65` |
+| mutants caught, all modules and control | 85% and 70% | slice 90.0% and 90.0%, top 93.3% and 85.0% | `3753e3a`, testbench of `c7dd428` | `ci-c7dd428` |
+| coverage of lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% | `3753e3a`, testbench of `c7dd428` | `ci-c7dd428` |
 | bench on the synthesised and final netlists | every run passes | not run on this RTL; slice 24 of 24 and top 24 of 24 on the earlier RTL | `a84ecc7` | `slice-skew-signoff`, `top-eco4-signoff2` |
 
 ### Mutant survivors
@@ -74,11 +82,13 @@ given.
 The mutants check at commit `3753e3a` passed its bars at both levels but left
 the survivors below. Each was applied by hand to a scratch copy of the RTL
 (every instance of the module, not only the one the check drew), and the
-named bench run was repeated on that copy with Verilator. A kill means that
-run fails on the copy and passes on the unchanged RTL.
+named bench run was repeated on that copy with Verilator. A kill there means
+that run fails on the copy and passes on the unchanged RTL. The check was
+then run again with the new cases (run `ci-c7dd428`): slice 12 is no longer
+listed, and every other survivor still is.
 
 - Slice 12 (`ska_data_check`, the constant of `inverse - 8'd1`): killed by
-  case B5 of `ecc_bits`. A copy to the spare writes an uncorrectable word as
+  case B5 of `ecc_bits`, also in the check's own run. A copy to the spare writes an uncorrectable word as
   read, so an injection into the copy of set 0 adds a third flipped bit
   (bits 0, 1 and 71, syndrome FE) to data way 3 of slice 0. On the mutant the
   fetch answers status 0 with key 1b and DATA_CORR counts it.
@@ -89,11 +99,11 @@ run fails on the copy and passes on the unchanged RTL.
   `uncorrectable` is unchanged for all 256 syndromes (checked exhaustively).
   `ecc_bits` passes on the mutant.
 - Top 104 (`ska_ift`, the value of `entry_state[i] <= WB_CMD` inverted, so a
-  write-back entry starts in WAIT): killed by R7g of `misses` on the copy in
-  which every entry is mutated. The store parked behind the second held
+  write-back entry starts in WAIT): still surviving in the check's own run,
+  which mutates one entry of slice 0. R7g of `misses` kills it on the copy in
+  which every entry is mutated, since the store parked behind the second held
   write-back (entry 14) replays on the wake of the first write-back and the
-  later eviction goes wrong. Since the check mutates one entry, which the
-  survivor does not name, entries other than 14 may still survive.
+  later eviction goes wrong. The check's entry is evidently not 14.
 - Slice 4 (`ska_op_arbiter`, Q of `held_key[2]` inverted): not observable at
   the top's ports. The `$dff` takes its own output back in every cycle
   without a slot, so the stored bit flips once between slots and a held op
@@ -183,6 +193,11 @@ stage when the content of its inputs changes.
 Every miss of a level's sign-off is on `signoff/pending` with its figure and
 run.
 
+- The slice's build on the current RTL (run `slice-retime`) stops after
+  detailed routing. Its ECO round, Vt, useful-skew and final stages, GDS,
+  views and sign-off have not run. `make slice-gds slice-abstract` goes on
+  from the routed database. The round must repair hold as well as setup
+  (-3.39 ps and -19.14 ps by the flow's extraction).
 - The top is not laid out on the current RTL. Its build from the floorplan
   on the views of the repaired slice, its sign-off, flat timing across both
   levels in all four contexts and scan shift at the top are open.
@@ -200,15 +215,14 @@ run.
   to it; with such views a trial top on the earlier RTL read -17.2 ps at
   the end of its global-route stage against -26.6 ps (runs
   `top-view-budget-place`, `top-view-budget-cts`, `top-view-budget-grt`).
-- The slice's ECO round stopped in detailed route with DRT-1231 on
-  `u_read_stages.read_data[314]`'s scan input (run `slice-repair`), though
-  the round routes again the nets of every cell within a halo of a changed
-  one. A trial that padded the cells the round may move stopped in
-  legalisation (run `slice-repair-eco-pad`). The round's Vt, useful-skew
-  and final stages, GDS, views and sign-off have not run. Before the round the routed slice read -55.65 ps (TNS -34.1 ns,
-  against -43.4 ps and -2.58 ns in `slice-margin`), with clock arrival at
-  the core_clk flops spread from 350 to 430 ps at the clock stage and 11
-  pins over the slew limit on the scan enable's net.
+- The slice's ECO round now routes every signal net again, since the halo
+  re-route stopped with DRT-1231 on an untouched flop's scan input (run
+  `slice-repair`). On `slice-repair` that round routed clean, but the
+  route lost the repair's gain (-9.6 ps by its estimate, -59.38 ps
+  extracted, run `slice-eco-all`). Whether a round on the current RTL keeps
+  its gain is not known yet. The top's rounds keep the halo.
+- The useful-skew stage took about 3.5 minutes a move on `slice-eco-all`
+  (14 moves in 50 minutes), so its 40 moves can take over two hours.
 - `make signoff` has not run from a clean checkout to its end. The slice
   took about 270 minutes from synthesis to its ECO round's stop (`slice-repair`,
   beside CI and bench runs; global route 93 minutes, detailed route 62)
